@@ -1,0 +1,108 @@
+Cattolica-LCE design review
+===========================
+
+The plan was reviewed before design work against the requirements alone. Concrete cases were worked through it and
+its budgets were recomputed. A second reading of the plan and the requirements added two cases on line framing
+(rows 17 and 18). Each row gives the failing case, its severity, the fix taken into the
+plan (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their ``+test``
+value.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With every port registered, ``mw_ready`` and ``hr_ready`` reach only their own flop, so a beat leaves only every second cycle (8 cycles a line).
+     - high
+     - An outbound stream's ready also drives the hold enable of its own output flops. Inbound streams keep a registered ready and a two-beat input stage.
+     - ``workload`` and ``raw`` (cycles per line), ``backpressure``
+   * - 2
+     - A parser window of one line, or of two beats, loses about three cycles at every line change, and group 1 can span bits 126 to 261.
+     - medium
+     - Three-beat window of the current line and a two-beat prefetch of the next. The position stage passes the codes' bits forward.
+     - ``workload`` (back-to-back lines), ``latency`` (group 1 across three beats)
+   * - 3
+     - A 3-bit index at depth 8 gives odd code lengths that an even-offset parser misses. At depth 8 a word can match a slot that an earlier word of its own group has just overwritten.
+     - medium
+     - The index field is 4 bits at every depth, and an index with bit 3 set is an error at depth 8. The matcher sees only the current content of each slot.
+     - model cases ``depth8_*``, ``codes``
+   * - 4
+     - An error found after the first beat has left makes a per-line poison flag wrong on that beat, and a stale entry from the previous line was returned.
+     - medium
+     - ``hr_poison`` is valid on the last beat and on every beat from the first failin group. Three errors are defined: reserved prefix, index not below the valid entries, codes past the stated beats.
+     - g  ``errors`` (each error in the first and in the last group)
+   * - 5
+     - Gated registers with synchronous reset never see a reset edge at power-up, so an unknown BIST state can make ``hw_ready`` unknown.
+     - medium
+     - The synchronized reset is ORed into every clock gate's enable.
+     - four-state reset check, gate-level runs from random starts
+   * - 6
+     - A beat accepted in the cycle that BIST starts is written into a macro that BIST now owns, and under sustained traffic BIST never starts.
+     - medium
+     - A start drops every ready first, waits with the readies low until both directions have drained, and then takes the macros.
+     - ``bist_traffic``
+   * - 7
+     - After a ring write and an ``mclk`` reset alone, the ``mclk`` copy returns to its default while the ring still holds the written value.
+     - medium
+     - After an ``mclk`` reset the ``mclk`` side fetches a fresh copy and keeps its readies low until it arrives.
+     - ``mreset``
+   * - 8
+     - The kit macro's Liberty gives its clock pins 4.3 mW at 800 MHz, and sign-off adds the specified 3 mW on top, about 98 mW in all.
+     - high
+     - Flow and sign-off read a run-time copy of the macro Liberty without its power groups, and sign-off adds 3 mW per macro.
+     - sign-off ``power`` and ``ir``, the early IR estimate
+   * - 9
+     - The locked cell ceiling (100,000) is twice the planned 50,000.
+     - medium
+     - None. The ceiling allows for synthesis settings. The planned size stays 50,000, and the dictionary depth is chosen to come nearest it.
+     - first synthesis, cells by unit
+   * - 10
+     - The budget took an SLVT clock-to-output. RVT ``SDFHx1`` gives 91 to 118 ps at SS, and an SLVT flop at a macro leaves no hold margin.
+     - low
+     - Budget taken at about 100 ps and 25 RVT levels. Registers that drive the macro stay RVT.
+     - s   placed timing at SS, hold at FF, SLVT share
+   * - 11
+     - The macro's pins lie on its 33.6 um long edge, not a short one.
+     - low
+     - Macros stand upright with their pin edges facing a shared channel.
+     - floorplan check
+   * - 12
+     - The latency count through the rebuilt-read buffer is 10 cycles, not 12.
+     - low
+     - Count corrected, no cut-through past the buffer, two cycles of margin kept.
+     - ``latency`` (``read_latency_cycles``)
+   * - 13
+     - Throughput over a whole run includes the pipeline fill.
+     - low
+     - Defined as the steady-state interval between line starts over at least 64 lines after the pipeline fills.
+     - ``workload``, ``raw``
+   * - 14
+     - Lines that barely shrink never measure four-beat raw lines.
+     - low
+     - A sustained raw-line run gives its own figures.
+     - ``raw``
+   * - 15
+     - A frame that arrives just after ``rrst_n`` is released is lost, because the ring has no ready.
+     - low
+     - The interface specification gives the number of lost cycles.
+     - ``rreset``
+   * - 16
+     - The macro's clock pins are named ``rclk`` and ``wclk``, so a script that finds the ring clock by pin name also finds the macros.
+     - low
+     - Scripts find the ring clock as a port, never as a pin by name.
+     - floorplan and constraint checks in CI
+   * - 17
+     - A BIST start after the first beats of a host or memory line drops ready, so the line never completes, the lane never drains and BIST never starts.
+     - high
+     - After a start the lane still takes the rest of a line that has begun, and only then waits for the drain.
+     - ``bist_traffic`` (a start after each beat position on ``hw_`` and ``mr_``)
+   * - 18
+     - An ``mclk`` reset in mid-line leaves the host offering the rest of the line, which the lane then takes as a new line, shifting every later line.
+     - high
+     - ``mrst_n`` aborts the partial line on all four streams, and the neighbours' stream logic receives the same reset and starts again at beat 0.
+     - ``mreset`` (a reset after each beat position on every stream)

@@ -1,0 +1,194 @@
+Cattolica-LCE interface
+=======================
+
+The lane has four 128-bit streams on ``mclk``, a 16-bit register ring on ``rclk``, and scan. This document gives what
+you see at each port and register, fully enough to verify the lane from, and the outcome wherever two requests meet on
+one resource. Line and code formats are in "Cattolica-LCE lane plan", section "Line and code format".
+
+Ports
+-----
+
+.. table:: Ports
+
+   ==================  =====  =====  =====  ========  ==========================================================
+   Port                Dir    Bits   Clock  Edge      Function
+   ==================  =====  =====  =====  ========  ==========================================================
+   ``hw_valid``        in     1      mclk   north     host write beat offered
+   ``hw_ready``        out    1      mclk   north     host write beat taken at this edge if valid
+   ``hw_data``         in     128    mclk   north     host write beat, word ``i`` in bits ``32i+31:32i``
+   ``hw_tag``          in     16     mclk   north     line tag, the same on every beat of a line
+   ``hw_beats``        in     2      mclk   north     beats of the line minus one, the same on every beat
+   ``hr_valid``        out    1      mclk   north     rebuilt read beat offered
+   ``hr_ready``        in     1      mclk   north     rebuilt read beat taken at this edge if valid
+   ``hr_data``         out    128    mclk   north     rebuilt read beat
+   ``hr_tag``          out    16     mclk   north     tag of the memory line it was rebuilt from
+   ``hr_beats``        out    2      mclk   north     always 3, a rebuilt line has four beats
+   ``hr_poison``       out    1      mclk   north     the beat could not be decoded
+   ``mr_valid``        in     1      mclk   north     compressed read beat offered
+   ``mr_ready``        out    1      mclk   north     compressed read beat taken at this edge if valid
+   ``mr_data``         in     128    mclk   north     compressed read beat
+   ``mr_tag``          in     16     mclk   north     line tag, the same on every beat of a line
+   ``mr_beats``        in     2      mclk   north     beats of the line minus one, 3 for a raw line
+   ``mw_valid``        out    1      mclk   north     packed write beat offered
+   ``mw_ready``        in     1      mclk   north     packed write beat taken at this edge if valid
+   ``mw_data``         out    128    mclk   north     packed or raw write beat
+   ``mw_tag``          out    16     mclk   north     tag of the host line
+   ``mw_beats``        out    2      mclk   north     beats of the line minus one, 3 for a raw line
+   ``ring_in_valid``   in     1      rclk   south     ring word present
+   ``ring_in``         in     16     rclk   south     ring word from the previous node
+   ``ring_out_valid``  out    1      rclk   south     ring word present
+   ``ring_out``        out    16     rclk   south     ring word to the next node
+   ``scan_en``         in     1      both   south     scan shift enable, also the clock gates' test enable
+   ``scan_in``         in     8      both   south     scan chain inputs
+   ``scan_out``        out    8      both   south     scan chain outputs
+   ``mclk``            in     1             south     800 MHz datapath clock
+   ``mrst_n``          in     1             south     ``mclk`` domain reset, active low, asynchronous
+   ``rclk``            in     1             south     125 MHz ring clock, asynchronous to ``mclk``
+   ``rrst_n``          in     1             south     ``rclk`` domain reset, active low, asynchronous
+   ==================  =====  =====  =====  ========  ==========================================================
+
+Streams
+-------
+
+A beat transfers at a rising ``mclk`` edge at which valid and ready are both high. A sender holds valid and the beat's
+contents until the beat is taken. The lane never withdraws a beat that it offers, and its ready is never a combinational
+function of another port. A line's beats are consecutive transfers on one stream, and ``beats`` and the tag are the same
+on every beat of a line. Neither side marks the first or last beat, so both count beats from the last reset.
+
+On ``hw_`` a line has ``hw_beats + 1`` beats. A line of fewer than four beats is completed with zero words, so the lane
+always compresses 16 words. On ``mw_`` a line has ``mw_beats + 1`` beats. Values 0 to 2 give a compressed line, padded
+with zeros to its last beat, and 3 gives the host's four beats unchanged. On ``mr_`` the same rule holds. On ``hr_``
+every line has four beats.
+
+``hr_poison`` is valid on every beat. It is high on the last beat of a line that had any decode error, and on every
+beat from the first group that failed, because the first beats can leave before the line has been parsed to its end.
+
+Lines leave each direction in the order in which they arrived. The lane sustains one line every four cycles in each
+direction at once when the far side is always ready, on compressed and on raw lines.
+
+Backpressure
+~~~~~~~~~~~~
+
+Every port may be stalled at any cycle. A low ``hr_ready`` or ``mw_ready`` holds the offered beat, and the lane's
+buffers fill behind it. Each direction holds up to 32 lines in each of its two buffers, and when a buffer has no free
+slot for a new line, the input stream's ready falls at a line boundary. A line that has started on ``hw_`` or ``mr_``
+is always completed, because its slot was reserved when its first beat was taken.
+
+Register ring
+-------------
+
+The ring is a chain of nodes, one in each lane. Each node forwards every word it receives to ``ring_out`` two ``rclk``
+cycles later, since the word is registered at the input and at the output, and changes it only as described here. A
+frame is two words on consecutive cycles with ``ring_in_valid`` high, a header and then a data word. The node pairs the
+words in order: the first valid word after an idle cycle, or after a frame's data word, is a header.
+
+.. table:: Ring header
+
+   =======  ========  ====================================================================
+   Bits     Field     Meaning
+   =======  ========  ====================================================================
+   15       write     1 for a write, 0 for a read
+   14       done      set by the node that performed the access
+   13:8     hop       nodes still to pass before the addressed one
+   7:0      address   register address
+   =======  ========  ====================================================================
+
+A header with ``done = 0`` and ``hop = 0`` is for this node. A write loads the register from the data word. A read
+replaces the data word with the register's value. The header leaves with ``done = 1``. A header with ``done = 0`` and
+another hop count leaves with the hop count less one. A header with ``done = 1`` leaves unchanged. An unknown address is
+acknowledged with ``done = 1``, a write to it is ignored and a read returns 0.
+
+The ring has no ready. Frames that arrive while ``rrst_n`` is low, or in the first cycles after it is released while the
+reset is still passing the synchronizer, are lost. See "Resets" for the number of cycles.
+
+Registers
+---------
+
+.. table:: Registers
+
+   ========  ======  ======  ========  =============================================================================
+   Address   Name    Access  Reset     Fields
+   ========  ======  ======  ========  =============================================================================
+   0x00      CTRL    RW      0x0002    [1:0] ``packed_limit``: a line is sent compressed only if it packs into at
+                                       most ``packed_limit + 1`` beats; 3 sends every line raw. Other bits read 0.
+   0x01      BIST    RW      0x0000    Write: bit 0 set requests a March C- run. Read: [0] busy, [1] done, [2] fail,
+                                       [15:8] fail mask. Other bits read 0.
+   ========  ======  ======  ========  =============================================================================
+
+.. table:: BIST fail mask
+
+   ======  ======================
+   Bit     Macro
+   ======  ======================
+   8       ``u_uwb.u_ram_lo``
+   9       ``u_uwb.u_ram_hi``
+   10      ``u_pwb.u_ram_lo``
+   11      ``u_pwb.u_ram_hi``
+   12      ``u_crb.u_ram_lo``
+   13      ``u_crb.u_ram_hi``
+   14      ``u_rrb.u_ram_lo``
+   15      ``u_rrb.u_ram_hi``
+   ======  ======================
+
+Busy is high from the write that requests a run until the run has finished. Done is high once a run has finished since
+the last reset of either domain, and fail and the fail mask are valid while done is high. A request made while busy is
+ignored.
+
+The ``mclk`` side works from a copy of CTRL that the request/acknowledge loop refreshes every few ``rclk`` cycles. A
+CTRL write made during traffic takes effect for lines that the matcher starts after the new copy reaches ``mclk``. Each
+line is coded with one value of ``packed_limit``, and no line is split between two values.
+
+Memory BIST
+-----------
+
+A BIST request reaches ``mclk`` with the next copy of the registers. The lane then:
+
+#. drops ``hw_ready`` and ``mr_ready`` for new lines, while a line that has already started on ``hw_`` or ``mr_`` is
+   completed, so a start between two beats of a line never hangs the lane,
+#. waits until both directions have drained, which includes the host and memory taking every offered beat,
+#. runs March C- over all eight macros at once (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0), with
+   all-zero and all-one words,
+#. releases the macros with every buffer empty and raises the readies again.
+
+Readies stay low while BIST runs. Lines accepted before the request are delivered unchanged, and lines offered after it
+are accepted once the run has finished.
+
+Resets
+------
+
+While a domain is in reset, every ready that it drives is low. A port never accepts a transfer while the logic behind
+it is in reset.
+
+``mrst_n`` alone
+   Both directions are emptied. Every line in the lane is lost, and a partial line on any of the four streams is
+   aborted. The neighbours' stream logic on ``hw_``, ``hr_``, ``mr_`` and ``mw_`` receives the same reset, discards its
+   partial line and starts again at beat 0. ``hr_valid`` and ``mw_valid`` are low during the reset. The ring's
+   registers keep their values. After the reset the ``mclk`` side fetches a fresh copy of the registers through the
+   request/acknowledge loop and keeps ``hw_ready`` and ``mr_ready`` low until it arrives. A beat offered in the first
+   cycle after the reset is held by its sender and taken once ready rises.
+
+``rrst_n`` alone
+   The registers return to their reset values, and a BIST request that has not yet reached ``mclk`` is dropped. Traffic
+   on the four streams goes on. The ``mclk`` side takes the default values with the next copy of the registers, and
+   lines started after that are coded with them. A BIST run already under way on ``mclk`` finishes normally. Ring
+   words are lost while ``rrst_n`` is low and for the first cycles after it is released, as given in the table below.
+   The node's input flops sample every cycle, but its logic stays in reset until the release has passed the two-flop
+   synchronizer. A frame whose header is sampled at the first edge that sees ``rrst_n`` high is dropped whole, and its
+   data word is never taken as a header. A header sampled one edge later is answered. When the release falls in the
+   first synchronizer flop's setup window, one more cycle can be lost.
+
+.. table:: Cycles after reset
+
+   ============================================================  ==========
+   Event                                                          Cycles
+   ============================================================  ==========
+   ring words lost after ``rrst_n`` is released (``rclk``)        1 or 2
+   ============================================================  ==========
+
+Scan
+----
+
+In scan shift ``scan_en`` is high and both clocks run at 10 ns. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Chains invert, since the scan flip-flops have only an inverted output, and the ring's registers end
+chain 7 behind a lockup latch. ``scan_en`` also holds every clock gate open. In functional mode ``scan_en`` is low and
+``scan_out`` carries no function.

@@ -1,0 +1,317 @@
+Cattolica-LCE lane plan
+=======================
+
+Cattolica-LCE is one compression lane of a CXL memory-expansion controller. Eight such lanes sit behind a x16 CXL
+port. Each lane compresses 64-byte write lines on their way to DDR5 and rebuilds compressed read lines on their way
+back to the host. Both directions run at once, each at one line every four ``mclk`` cycles. The lane is built in ASAP7
+at 800 MHz with about 50,000 standard cells and eight 128x64 1R1W SRAM macros, and is signed off as one flat block.
+
+This document is the specification. What you see at the ports and registers is given in "Cattolica-LCE interface",
+and the outcome of the plan's review in "Cattolica-LCE design review".
+
+Data flow
+---------
+
+The write direction takes a line of four 128-bit beats from the host, writes it into the uncompressed-write buffer,
+compresses it four words a cycle, and writes either its packed beats or its four raw beats into the packed-write
+buffer, from which the memory side takes it::
+
+   hw_ -> wr_ingress -> u_uwb -> cmp_match -> cmp_size -> packer -> u_pwb -> wr_egress -> mw_
+
+The read direction takes a compressed line of one to four beats from memory, writes it into the compressed-read
+buffer, parses and rebuilds it four words a cycle, and writes the four rebuilt beats into the rebuilt-read buffer, from
+which the host side takes it::
+
+   mr_ -> rd_ingress -> u_crb -> dcp_parse -> dcp_rebuild -> u_rrb -> rd_egress -> hr_
+
+Lines leave each direction in the order in which they arrived. The two directions share only the register ring, the
+memory BIST and the clocks.
+
+Line and code format
+--------------------
+
+A line is 16 words of 32 bits. Beat ``b`` of any 128-bit stream holds words ``4b`` to ``4b+3``, with word ``4b+i`` in
+bits ``32i+31:32i``. Group ``g`` is the four words of beat ``g`` of the uncompressed line.
+
+The code layout follows the class-prefixed code words of the reference document (Brorsson and Collin, "Adaptive and
+Flexible Dictionary Code Compression for Embedded Applications", section 4.2): the leading bits of a code give its
+length, and its fields follow. The alignment rule of the same document (section 4.1) is applied at line granularity,
+so every compressed line is padded with zeros to a whole beat.
+
+Codes are packed from bit 0 of beat 0 upward. Line bit ``n`` is bit ``n mod 128`` of beat ``n / 128``. A code of length
+``L`` placed at offset ``p`` occupies line bits ``p`` to ``p+L-1``. Its bit string ``c[0..L-1]`` is stored with ``c[k]``
+at line bit ``p+k``. The prefix is written first, so the prefix ``10`` means ``c[0] = 1`` and ``c[1] = 0``. The fields
+follow the prefix in the order given below, each least significant bit first.
+
+.. table:: Code table
+
+   ========  ======================================  ========  ===========================  ======
+   Type      Code                                    Prefix    Fields after the prefix      Bits
+   ========  ======================================  ========  ===========================  ======
+   0         zero (zzzz)                             ``00``    none                         2
+   1         zero except the low byte (zzzx)         ``1101``  ``w[7:0]``                   12
+   2         full match (mmmm)                       ``10``    index                        6
+   3         upper three bytes matched (mmmx)        ``1110``  index, ``w[7:0]``            16
+   4         upper two bytes matched (mmxx)          ``1100``  index, ``w[15:0]``           24
+   5         unmatched (xxxx)                        ``01``    ``w[31:0]``                  34
+   none      reserved                                ``1111``  none (decode error)          4
+   ========  ======================================  ========  ===========================  ======
+
+The index field is 4 bits at every dictionary depth, so every code length is even and the parser only looks at even
+offsets. The type numbers are the internal encoding between the compressor's units.
+
+Dictionary rules
+~~~~~~~~~~~~~~~~
+
+Each line starts with an empty dictionary of ``DEPTH`` entries. ``DEPTH`` is a parameter of the top between 8 and 16.
+Words are coded in order, word 0 first, as if one at a time.
+
+#. A word takes the shortest code that applies, tried in this order: zero (the word is 0), full match (it equals a valid
+   entry), zzzx (bits 31:8 are 0), mmmx (bits 31:8 equal those of a valid entry), mmxx (bits 31:16 equal those of a
+   valid entry), and unmatched.
+#. A match takes the lowest index among the valid entries that give it.
+#. Words coded unmatched, mmxx or mmmx are pushed into the dictionary. Zero, zzzx and full-match words are not.
+#. The ``k``-th push of a line (``k`` from 0) goes to entry ``k mod DEPTH`` and replaces what was there. An entry is valid
+   once it has been written in the current line. At depth 16 a line never wraps. At a lower depth a word sees only the
+   current content of each entry, so it must not match an entry that an earlier word of its own group has just
+   overwritten.
+
+The line's length is the sum of its 16 code lengths, between 8 and 544 bits. Its packed size is that length rounded up
+to whole beats. The line is stored raw, as its four original beats, when the packed size is more than
+``packed_limit + 1`` beats. ``packed_limit`` is a field of the CTRL register with the default 2, so by default a line is
+raw when its codes need more than 384 bits. The value 3 stores every line raw. On the memory side ``beats`` is the
+line's length in beats minus one, so ``mw_beats = 3`` always means a raw line.
+
+Decoding and errors
+~~~~~~~~~~~~~~~~~~~
+
+The decompressor parses the 16 codes from bit 0 and keeps the same dictionary. It reports three errors, and each one
+poisons the line from the group in which it is found:
+
+#. a reserved prefix, whose length is taken as 4 so that parsing goes on,
+#. an index that is not below the number of valid entries, that is ``min(pushes so far in the line, DEPTH)`` (at depth 8
+   an index with bit 3 set is therefore always an error),
+#. a code that ends past bit ``128 * (beats + 1)`` of the line, where ``beats`` is taken from the line's first beat.
+
+Padding after the 16th code is not checked. A memory line with ``beats = 3`` is raw: its four beats are the line and it
+is never poisoned. A rebuilt beat is poisoned when any group up to and including its own had an error, so the last beat
+carries every error of the line. The data of a poisoned beat is not specified.
+
+The compressor and the decompressor follow the same rules bit for bit. The reference model, the package
+``lce_model_pkg``, implements them as two functions, ``compress_line`` and ``rebuild_line``, and is checked against
+hand-worked cases.
+
+Units
+-----
+
+.. table:: Units
+
+   ====================  ===========================================================================  ==============
+   Unit                  Function                                                                     Rate
+   ====================  ===========================================================================  ==============
+   ``lce_wr_ingress``    ``hw_`` port, two-beat input stage, writes the uncompressed-write buffer     1 beat/cycle
+   ``lce_cmp_match``     four words a cycle against the dictionary and earlier words of the group     1 group/cycle
+   ``lce_cmp_size``      line length, raw decision, four-group line delay                             1 group/cycle
+   ``lce_packer``        merges four codes a cycle into beats, pads the line, or passes raw beats     1 beat/cycle
+   ``lce_wr_egress``     ``mw_`` port from the packed-write buffer                                    1 beat/cycle
+   ``lce_rd_ingress``    ``mr_`` port, two-beat input stage, writes the compressed-read buffer        1 beat/cycle
+   ``lce_dcp_parse``     three-beat window and two-beat prefetch, four code positions a cycle         4 codes/cycle
+   ``lce_dcp_rebuild``   decodes fields, rebuilds four words a cycle with the dictionary              1 beat/cycle
+   ``lce_rd_egress``     ``hr_`` port from the rebuilt-read buffer                                    1 beat/cycle
+   ``lce_tracker``       slot pointers, reservations and line descriptors of the four buffers
+   ``lce_line_buffer``   two macros side by side, the BIST multiplexer and compare
+   ``lce_ring_node``     register ring node on ``rclk``
+   ``lce_regs``          registers on ``rclk`` and their request/acknowledge crossing to ``mclk``
+   ``lce_bist``          March C- over all eight macros, started from the ring
+   ``lce_ram_128x64``    wrapper of the ``fakeregfile_128x64`` macro
+   ``lce_clock_gate``    wrapper of the ICG cell, with the test enable on ``scan_en``
+   ``lce_sync``          two-flop synchronizer
+   ====================  ===========================================================================  ==============
+
+Line buffers
+~~~~~~~~~~~~
+
+The four buffers are ``u_uwb`` (uncompressed writes), ``u_pwb`` (packed writes), ``u_crb`` (compressed reads) and
+``u_rrb`` (rebuilt reads). Each is built from two ``fakeregfile_128x64`` macros, ``u_ram_lo`` for bits 63:0 and
+``u_ram_hi`` for bits 127:64, and holds 32 line slots of four beats at address ``slot * 4 + beat``. Each buffer takes
+one write and one read every cycle. A read address is sampled at the clock edge and the data is valid through the next
+cycle.
+
+The tracker keeps, for each buffer, a write pointer, a read pointer, a count of reserved slots and the descriptor of
+every line (tag and beats, and a poison bit for each beat in the rebuilt-read buffer). A producer reserves a slot before
+it writes the line's first beat, so a line that has started is never stalled for space. A consumer may read a beat in
+the cycle after it was written, so lines pass through the compressed-read and rebuilt-read buffers without waiting for
+their last beat.
+
+At full rate every buffer port is busy, so no line may be read twice. For this reason the write direction decides raw
+or packed before the first packed beat is written. ``lce_cmp_size`` holds the line's four groups (512 bits of words and
+112 bits of code types and indexes, 624 bits in all) until the line's length is known, and the packer then writes either
+the packed beats or the raw beats, never both.
+
+Compressor
+~~~~~~~~~~
+
+The matcher starts a line when the whole line is in the uncompressed-write buffer and a slot of the packed-write buffer
+can be reserved, and then reads one beat a cycle with no stall inside the line. Beats past a short host line's ``beats``
+are not read and count as zero words.
+
+The dictionary is kept as the line's earlier words rather than as a table. A word is pushed exactly when it is not in
+the zero class and equals no earlier word of the line, because an equal earlier word was either pushed itself or left
+out for the same reason. The push decisions of a group therefore do not depend on one another, and the entry index of a
+pushed word is the count of pushed words before it. This keeps the loop from one group to the next down to a prefix
+count, and it meets both hazards named in the plan: a word that matches an entry pushed by an earlier word of its own
+group, and a word that matches an entry pushed by the previous group one cycle earlier.
+
+Decompressor
+~~~~~~~~~~~~
+
+The decoder's stream position is the critical loop. It must advance by four codes every cycle. The parser decodes a
+length at every even offset of its window in parallel and resolves the four positions with a jump table, which holds
+the next offset from each offset and the offset two codes on. The position stage passes the four codes' bits forward,
+and the fields are extracted in the next stage.
+
+The window holds three beats of the current line and a two-beat prefetch of the next line. A code of group 1 can span
+three beats (bits 126 to 261), and the next line's first group must be in a register while the current line's last group
+is still being extracted, so a smaller window would lose cycles at every line change.
+
+The rebuild stage resolves, inside one group, words that take their upper bytes from an entry pushed by an earlier word
+of the same group. That chain is four 4:1 selects on each byte lane. A code may also name an entry pushed by the previous
+group, so the dictionary's write and the next group's read meet in the same register.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   ========  =========  ===========================================================================
+   Clock     Period     Use
+   ========  =========  ===========================================================================
+   ``mclk``  1.25 ns    the whole datapath, the buffers and BIST; the DDR5-6400 controller clock
+   ``rclk``  8 ns       the register ring and the registers, asynchronous to ``mclk``
+   ========  =========  ===========================================================================
+
+``mclk`` is the memory controller's own clock (the DRAM clock over four), so there is no crossing to memory. In scan
+shift both clocks run at 10 ns.
+
+Each domain has its own reset, ``mrst_n`` for ``mclk`` and ``rrst_n`` for ``rclk``. Each is synchronized to its clock
+by two flops, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+The ring's registers reach ``mclk`` through a four-phase request/acknowledge loop that runs all the time. The ``mclk``
+side raises a request, the ``rclk`` side captures the registers into a holding register and acknowledges, and the
+``mclk`` side loads its copy from the holding register. The loop starts from "wait for acknowledge low" after either
+reset, so it restarts cleanly.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``lce_clock_gate``, test enable on ``scan_en``) stop the matcher, the packer,
+the parser, the rebuild stage and BIST when they are idle. The synchronized reset is ORed into every gate's enable,
+because gated registers with a synchronous reset would otherwise never see a reset edge at power-up.
+
+Timing budget
+-------------
+
+The slow corner is SS, 0.63 V and 100 C with 5% on-chip variation. Hold is also checked at the fast corner. Of the
+1,250 ps period, 35 ps go to setup uncertainty, about 100 ps to the clock-to-output of an RVT scan flip-flop
+(``SDFHx1`` gives 91 to 118 ps at SS) and about 25 ps to setup. With the 5% late derate on the rest, about 1.0 ns of
+logic and wire remains, or roughly 25 RVT gate levels. Cells are RVT by default. SLVT cells, at most 25% of all cells,
+go to the critical loops (parser position, matcher and rebuild chain). The registers that drive the macros stay RVT,
+because an SLVT flip-flop leaves almost no hold margin at the fast corner.
+
+.. table:: Port budgets
+
+   ==============================  ========  ===================================
+   Ports                           Outside   Inside, before uncertainty
+   ==============================  ========  ===================================
+   ``hw_``, ``hr_`` inputs         625 ps    625 ps
+   ``hw_``, ``hr_`` outputs        600 ps    650 ps
+   ``mr_``, ``mw_`` inputs         475 ps    775 ps
+   ``mr_``, ``mw_`` outputs        500 ps    750 ps
+   ``ring_`` (``rclk``)            3.2 ns    4.8 ns
+   every port in scan shift        4.0 ns    6.0 ns
+   ==============================  ========  ===================================
+
+Every input goes straight to a flip-flop and every output comes straight from one, with only buffers between. The only
+exception is an outbound stream's incoming ready (``hr_ready``, ``mw_ready``), which also drives the hold enable of that
+stream's own output flip-flops, because a beat must be able to leave every cycle.
+
+The macro has only a typical Liberty view. It is timed with a 10% derate at every corner, so figures that rest on it are
+estimates. Its clock-to-output is 218 ps and its setup and hold are 50 ps. The macros are clocked about 40 ps ahead of
+the registers that drive them, which meets their hold without delay chains.
+
+Read latency
+~~~~~~~~~~~~
+
+The read latency is counted from the edge that accepts the first ``mr_`` beat to the edge after which the first ``hr_``
+beat is offered. It must be at most 12 cycles without contention. The first group of codes may need the first two beats.
+
+.. table:: Read latency count
+
+   ======  ==========================================================
+   Edge    Event
+   ======  ==========================================================
+   1       first ``mr_`` beat in the input register
+   2 to 4  compressed-read buffer write and read, beat 1 in the window
+   5       positions of group 0
+   6       fields of group 0
+   7       words of group 0 rebuilt
+   8       rebuilt-read buffer write
+   9       rebuilt-read buffer read
+   10      ``hr_`` output register
+   ======  ==========================================================
+
+Throughput
+~~~~~~~~~~
+
+A throughput figure is the steady-state interval between the starts of successive lines at the output port, measured
+over at least 64 lines after the pipeline has filled. The target is 4.0 cycles a line in each direction at once, on
+lines that barely shrink and on raw lines.
+
+Size and floorplan
+------------------
+
+The planned size is 50,000 standard cells. At about 0.14 um\ :sup:`2` a cell that is 7,000 um\ :sup:`2`, and the eight
+macros add 8 x 8.36 um x 33.6 um = 2,247 um\ :sup:`2`. At 48% utilization the core needs about 19,300 um\ :sup:`2`,
+so the outline starts at 200 um by 100 um, twice as wide as tall.
+
+All four data buses leave by the north edge, west to east in the data spine's order: host write in, host read out,
+memory read in and memory write out. That is 593 pins on 200 um, about 0.34 um apart, so they alternate between M5
+(pitch 0.048 um) and M7 (pitch 0.064 um). Inside a group the handshake pins come first, then data, tag and beats, each
+least significant bit first. The ring, scan, clock and reset pins are on the south edge.
+
+The macro pairs sit in a row below a band of port registers along the north edge, each pair under its own bus:
+``u_uwb`` under ``hw_``, ``u_rrb`` under ``hr_``, ``u_crb`` under ``mr_`` and ``u_pwb`` under ``mw_``. A macro is
+8.36 um wide and 33.6 um tall, and its 210 signal pins lie on its left long edge on M4. The macros stand upright, one
+of each pair is mirrored, and both pin edges face a channel between them that holds the data and address registers.
+The write path runs west to east below the macros (match, size, packer) and the read path runs east to west just
+beneath them (parser, rebuild). The tracker sits in the middle, and the ring, registers and BIST sit along the south
+edge near their pins.
+
+Power
+-----
+
+Supply enters from flip-chip bumps on a 50 um grid, with the first site 25 um in from the lower-left corner. VDD is at
+the sites where the sum of the row and column indices is even and VSS elsewhere. On the 200 um by 100 um outline that
+gives four of each.
+
+.. table:: Bump sites
+
+   ======  =====================================================
+   Net     Sites (um)
+   ======  =====================================================
+   VDD     (25, 25), (125, 25), (75, 75), (175, 75)
+   VSS     (75, 25), (175, 25), (25, 75), (125, 75)
+   ======  =====================================================
+
+Each bump is modelled as one feed point on M9 at its site. The peak load is both directions at full rate on lines that
+barely shrink, which gives the longest codes and uses every SRAM port each cycle. Each macro is taken as 3 mW. The
+kit's macro Liberty carries placeholder power, so the flow and sign-off read a run-time copy of it with its power groups
+removed and its timing untouched, and sign-off adds the 3 mW per macro. The estimated peak is about 60 mW, 24 mW of it
+in the macros, or about 3 W/mm\ :sup:`2`.
+
+The limit is a static drop of 3% per rail at 1.25 times the peak workload's power. Static drop is linear in the load
+current, so that is 2.4% (16.8 mV of 0.7 V) at the workload's own power, which is what sign-off measures. The grid has
+an M9 landing segment at each bump, interleaved M8 and M9 straps at a fine pitch, M7, M6 and M5 straps with M5 over the
+macros, and M1 and M2 rails. M8 and M9 carry power only, and signals use M1 to M7. Once sized, the grid is not thinned.
+
+Test
+----
+
+Scan is full, in eight chains of equal length, stitched by location after global placement. The ring's registers end
+chain 7 behind a lockup latch. Memory BIST runs March C- over all eight macros at once and is started from the ring.
