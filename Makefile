@@ -1,0 +1,120 @@
+# Lane build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+-include tools/synth.mk
+
+# Inputs of layout
+SYNTH_NETLIST ?= build/synth/lce.v
+FUNC_SDC ?= constraints/lce_func.sdc
+MACRO_LIB ?= build/macro/fakeregfile_128x64.lib
+
+# Flow folders
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lce/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/lce/base
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+FLOORPLAN_SCRIPTS = flow/config.mk tools/tools.mk flow/pins.txt flow/pins.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/grid.tcl flow/bumps.tcl flow/bump_sites.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_reports.tcl flow/ir_estimate.tcl
+
+# Each stage starts from the database that the stage before saved
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	LCE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	LCE_MACRO_LIB=$(CURDIR)/$(MACRO_LIB) \
+	$(PNR_MAKE_ARGS)
+
+.PHONY: floorplan place place-netlist cts route final early check-floorplan check-floorplan-fails picture pins \
+	power-sources clean-flow ci bench
+
+# Checks of every landing
+CI_STEPS = bench place check-floorplan check-floorplan-fails place-equivalence early
+
+ci:
+	@for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		$(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Specification lock, design description and bench
+bench:
+	signoff run signoff/lce.toml --only lock,design,bench --out build/so-bench
+
+place-equivalence: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Take the netlist and constraints in
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(MACRO_LIB) flow/config.mk tools/tools.mk
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+# Floorplan, pins, scan flops, macros, taps and grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(FLOW) do-floorplan
+
+# Global placement, scan chains, repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(FLOW) do-place
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+
+# Netlist of the placed design, with scan stitched
+PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
+
+$(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_V=$@ $(PNR_EXE) -exit -no_splash scripts/write_netlist.tcl
+
+place-netlist: $(PLACED_NETLIST)
+
+# Later stages
+cts route final:
+	@echo "$@: this stage is not in the flow yet"
+	@exit 1
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/lce.toml --early $(PLACED_DEF) --out build/so-early
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_PINS=flow/pins.txt $(PNR_EXE) -exit -no_splash scripts/check_floorplan.tcl
+
+# Show the check failing on a pin moved to the wrong edge
+check-floorplan-fails:
+	@if CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_PINS=tests/cases/floorplan_pin_wrong_edge.txt \
+		$(PNR_EXE) -exit -no_splash scripts/check_floorplan.tcl > build/check_floorplan_fails.log 2>&1; then \
+		echo "check-floorplan-fails: the check passed a pin on the wrong edge"; exit 1; fi
+	@grep "FAIL hw_data\[0\] is on the south edge" build/check_floorplan_fails.log
+	@echo "check-floorplan-fails: the check rejects the bad pin order, as it should"
+
+# Layout picture
+picture: doc/layout.png
+
+# Cells are drawn only from 900 pixels across, so the picture is reduced to 256 colours afterwards (Debian's pngquant)
+doc/layout.png: $(PLACED_DEF) scripts/picture.tcl
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/build/picture/layout.png \
+		openroad -no_splash -exit scripts/picture.tcl
+	pngquant --force --quality 40-70 --output $@ build/picture/layout.png
+
+# Bump feed points for sign-off
+power-sources:
+	tclsh flow/power_sources.tcl signoff/lce.toml
+
+# Pin order
+pins:
+	tclsh flow/pin_order.tcl flow/pins.txt
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,23 @@
+# Layout picture
+
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach threshold {R SL} {
+    read_lef [file join $platform lef asap7sc7p5t_28_${threshold}_1x_220121a.lef]
+}
+read_lef [file join $platform lef fakeregfile_128x64.lef]
+read_def $::env(PICTURE_DEF)
+
+# Keep the bump landings and drop the rest of the grid from the view
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] != "M9" || [$box getDX] < 10000} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+save_image -width 900 $::env(PICTURE_PNG)
+puts "picture: wrote $::env(PICTURE_PNG)"
