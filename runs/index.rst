@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup and hold are at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and ideal clocks until the clock tree exists. Area is standard-cell area from synthesis, and
+utilization is cells, taps and macros over the core.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+   * - ``r01-synth``
+     - ``3ad1b18``
+     - synthesis
+     - 48,243
+     - 8,922
+     - none
+     - +105 (estimate)
+     - 0
+     - none
+     - none
+     - none
+   * - ``r02-place``
+     - ``096d8b6``
+     - placement
+     - 49,276
+     - 8,980
+     - 52.4%
+     - +67.2
+     - 0
+     - +7.8
+     - none reported
+     - not routed
+   * - ``r03-bench``
+     - ``096d8b6``
+     - bench on RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+
+``r03-bench`` is ``make bench`` (lock, design and bench of sign-off) on the RTL. Its figures are in the README, and
+its runs are listed in the testbench's record once the bench is complete.

@@ -1,0 +1,56 @@
+# Cattolica-LCE
+
+Cattolica-LCE is one cache-line compression lane of a CXL memory-expansion controller. It compresses 64-byte host write
+lines into one to three 128-bit beats on their way to DDR5, stores lines that don't shrink as raw lines, and rebuilds
+compressed read lines on their way back to the host, at one line every four cycles in each direction at once. It is
+built in ASAP7 at 800 MHz as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros,
+with a power grid fed from flip-chip bumps.
+
+![Placed lane, run r02-place](doc/layout.png)
+
+*Placed design of run `r02-place`: the four macro pairs under their buses on the north edge, the ring, scan, clock and
+reset pins on the south edge.*
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and
+the trial netlist meets 1.25 ns after placement. The clock tree, routing, the GDS and the full sign-off have not run
+yet, so every layout figure below is from placement or an estimate. The figures come from commit `096d8b6`, through the
+runs named in the table, which are recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.25 ns | no negative slack | +67.2 ps after placement, ideal clocks | `r02-place` |
+| Hold at SS and FF | no negative slack | +7.8 ps at SS before repair; FF not run | `r02-place` |
+| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
+| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
+| Read latency without contention | 12 cycles at most | 10 | `r03-bench` |
+| Standard cells | about 50,000 (ceiling 100,000) | 49,276 at dictionary depth 16 | `r02-place` |
+| SLVT share | 25% of cells at most | 5.4% | `r01-synth` |
+| Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.4% | `r02-place` |
+| Static IR drop | 3% at 1.25 times peak (2.4% at peak) | 1.76% VDD, 1.74% VSS, estimate | `r02-place` |
+| Scan | eight chains | eight, 1,231 to 1,232 flip-flops | `r02-place` |
+| Signal layers | M1 to M7 | not routed | none |
+| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | `r03-bench` |
+
+Open items: the outline must be sized for 48% at RTL freeze, and the clock tree, routing, GDS, hand-off views and the
+full sign-off in both modes are still to come.
+
+## Building
+
+You need the sign-off command `signoff`, Verilator, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, and
+the tools named in `tools/README.rst`, which also says which tool runs each step. `make picture` needs Debian's
+`pngquant`. Every result is built under `build/` from the committed files.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: specification lock, design description and bench, placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make bench` | `signoff run signoff/lce.toml --only lock,design,bench` |
+| `make synth` | netlist in `build/synth/lce.v` with cells by unit |
+| `make floorplan`, `make place` | each stage from the database of the stage before |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make early` | `signoff run --early` on the placed design |
+| `make picture` | `doc/layout.png` |
+
+The lane plan (the specification), the interface specification and the design review are in `doc/`, and the run
+table and the records of the runs in `runs/`.
