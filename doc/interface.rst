@@ -77,8 +77,9 @@ is always completed, because its slot was reserved when its first beat was taken
 Register ring
 -------------
 
-The ring is a chain of nodes, one in each lane. Each node forwards every word it receives to ``ring_out`` two ``rclk``
-cycles later, since the word is registered at the input and at the output, and changes it only as described here. A
+The ring is a chain of nodes, one in each lane. Each node registers every word at its input and again at its output,
+so a word sampled from ``ring_in`` at one ``rclk`` edge leaves on ``ring_out`` after the next edge. It changes the word
+only as described here. A
 frame is two words on consecutive cycles with ``ring_in_valid`` high, a header and then a data word. The node pairs the
 words in order: the first valid word after an idle cycle, or after a frame's data word, is a header.
 

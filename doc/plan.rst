@@ -77,9 +77,9 @@ Words are coded in order, word 0 first, as if one at a time.
    overwritten.
 
 The line's length is the sum of its 16 code lengths, between 8 and 544 bits. Its packed size is that length rounded up
-to whole beats. The line is stored raw, as its four original beats, when the packed size is more than
-``packed_limit + 1`` beats. ``packed_limit`` is a field of the CTRL register with the default 2, so by default a line is
-raw when its codes need more than 384 bits. The value 3 stores every line raw. On the memory side ``beats`` is the
+to whole beats. ``packed_limit`` is a field of the CTRL register with the default 2. For the values 0 to 2 the line is
+stored raw, as its four original beats, when its packed size is more than ``packed_limit + 1`` beats, so by default a
+line is raw when its codes need more than 384 bits. The value 3 stores every line raw. On the memory side ``beats`` is the
 line's length in beats minus one, so ``mw_beats = 3`` always means a raw line.
 
 Decoding and errors
@@ -165,10 +165,13 @@ group, and a word that matches an entry pushed by the previous group one cycle e
 Decompressor
 ~~~~~~~~~~~~
 
-The decoder's stream position is the critical loop. It must advance by four codes every cycle. The parser decodes a
-length at every even offset of its window in parallel and resolves the four positions with a jump table, which holds
-the next offset from each offset and the offset two codes on. The position stage passes the four codes' bits forward,
-and the fields are extracted in the next stage.
+The decoder's stream position is the critical loop. It must advance by four codes every cycle. The parser decodes the
+length class at every even offset of its window (193 offsets) in parallel, and holds the group's start position
+one-hot. One code step is then a jump table, a shift and OR of the one-hot position by the length found at each
+offset, two or three gate levels deep and without an adder. Four steps in series give the next group's position in
+about 780 ps at the slow corner, so the composed two-step table of the first plan was not needed. The position stage
+registers the group's 136 bits, shifted to its position, with the offsets of its codes, and the fields are extracted in
+the next stage.
 
 The window holds three beats of the current line and a two-beat prefetch of the next line. A code of group 1 can span
 three beats (bits 126 to 261), and the next line's first group must be in a register while the current line's last group
@@ -176,7 +179,7 @@ is still being extracted, so a smaller window would lose cycles at every line ch
 
 The rebuild stage resolves, inside one group, words that take their upper bytes from an entry pushed by an earlier word
 of the same group. That chain is four 4:1 selects on each byte lane. A code may also name an entry pushed by the previous
-group, so the dictionary's write and the next group's read meet in the same register.
+group, so the dictionary is written at the same edge at which the next group reads it, and no bypass is needed.
 
 Clocks and resets
 -----------------
