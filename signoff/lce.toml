@@ -1,0 +1,69 @@
+# Cattolica-LCE compression lane
+include = "signoff/lce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lce.v"
+def = "build/final/lce.def"
+gds = "build/final/lce.gds"
+
+# Functional, memory test included
+[[mode]]
+name = "func"
+sdc = ["constraints/lce_func.sdc"]
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/lce_shift.sdc"]
+
+# Register files, timed from a copy of the kit Liberty without its power groups
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+lib = "build/macro/fakeregfile_128x64.lib"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the chains exist only in the layout"
+
+# Rebuilt lines always have four beats
+[[allow]]
+what = "constant_output"
+names = ["hr_beats"]
+reason = "the host read stream keeps the common beat-count field, which is always 3 because every rebuilt line has four beats"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n", "rrst_n"]
+reason = "each reset pin is asynchronous and enters a two-flop synchronizer in its own clock domain, whose output resets that domain synchronously"
+
+# Register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req"]
+reason = "request of the four-phase loop from mclk, taken into rclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "acknowledge of the four-phase loop from rclk, taken into mclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_*"]
+reason = "memory-test status from mclk, loaded as the request rises and held while it is high; rclk loads it only when its synchronized request is high and its acknowledge low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
+
+# Bumps, one feed point each on M9
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 75.0, 75.0], ["M9", 175.0, 75.0]]
+sources.VSS = [["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 25.0, 75.0], ["M9", 125.0, 75.0]]
