@@ -99,8 +99,8 @@ replaces the data word with the register's value. The header leaves with ``done 
 another hop count leaves with the hop count less one. A header with ``done = 1`` leaves unchanged. An unknown address is
 acknowledged with ``done = 1``, a write to it is ignored and a read returns 0.
 
-The ring has no ready. Frames that arrive while ``rrst_n`` is low, or in the first cycles after it is released while the
-reset is still passing the synchronizer, are lost. See "Resets" for the number of cycles.
+The ring has no ready. Frames that arrive while the node is in reset, or in the first cycles after ``rrst_n`` is
+released while the release is still passing the synchronizer, are lost. See "Resets" for the exact edges.
 
 Registers
 ---------
@@ -169,6 +169,12 @@ it is in reset.
    cycle after the reset is held by its sender and taken once ready rises.
 
 ``rrst_n`` alone
+   The ring node goes on working until the falling ``rrst_n`` has passed its two-flop synchronizer. A frame whose header
+   is sampled before the first ``rclk`` edge that sees ``rrst_n`` low is handled in full. A frame whose header is
+   sampled at that edge leaves as its header alone, marked done if it was addressed to this node, because its data
+   word arrives once the node is in reset. A lone header is followed by an idle cycle, so the nodes downstream pass it
+   on alone and pair the next words correctly. The ring's controller treats a header without its data word as a failed
+   access and repeats it. Words sampled later are lost until the release.
    The registers return to their reset values, and a BIST request that has not yet reached ``mclk`` is dropped. Traffic
    on the four streams goes on. The ``mclk`` side takes the default values with the next copy of the registers, and
    lines started after that are coded with them. A BIST run already under way on ``mclk`` finishes normally. Ring

@@ -1355,6 +1355,54 @@ module lce_tb;
     end
   endtask
 
+  // Pulse rrst_n with a frame whose header is sampled at a given edge, counted from the first edge that sees rrst_n
+  // low as 0
+  task automatic ring_frame_at_assertion(input int header_edge, input logic [15:0] header, input logic [15:0] data,
+                                         output int received, output logic [15:0] words_out[4],
+                                         output int sampled_edges[4]);
+    int edge_number;
+    int index;
+    int base;
+
+    @(negedge rclk);
+    ring_in_valid = 1'b0;
+    ring_words.delete();
+    ring_word_cycles.delete();
+
+    // Set each word half a cycle before the edge that samples it
+    // rrst_n stays low for edges 0 to 5, well past the two synchronizer edges, so the registers are reset as well.
+    for (edge_number = -4; edge_number <= 5; edge_number++) begin
+      @(negedge rclk);
+      if (edge_number == 0) begin
+        base = rcycle;
+        rrst_n = 1'b0;
+      end
+      if (edge_number == header_edge) begin
+        ring_in_valid = 1'b1;
+        ring_in = header;
+      end else if (edge_number == header_edge + 1) begin
+        ring_in_valid = 1'b1;
+        ring_in = data;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in = 16'($urandom);
+      end
+    end
+
+    // Release and let the node settle
+    @(negedge rclk);
+    rrst_n = 1'b1;
+    ring_in_valid = 1'b0;
+    repeat (8) @(posedge rclk);
+
+    // Note the edge at which each word that left was sampled on ring_in
+    received = ring_words.size();
+    for (index = 0; index < 4; index++) begin
+      words_out[index] = (index < received) ? ring_words[index] : 16'd0;
+      sampled_edges[index] = (index < received) ? ring_word_cycles[index] - base - 2 : 0;
+    end
+  endtask
+
   task automatic run_rreset();
     int header_edge;
     int lost;
@@ -1362,6 +1410,12 @@ module lce_tb;
     int received;
     int first_answered;
     logic answered;
+    int target;
+    int expected_count;
+    int sampled_edges[4];
+    logic [15:0] header_in;
+    logic [15:0] header_expected;
+    logic [15:0] data_expected;
 
     // Non-default values before the reset
     set_limit(1);
@@ -1411,6 +1465,49 @@ module lce_tb;
     end
     lost = first_answered;
     $display("ring words lost after rrst_n release: %0d rclk cycles", lost);
+
+    // Frames whose header is sampled from three edges before rrst_n is seen low to three edges after, for this node
+    // and for a node two hops on
+    for (header_edge = -3; header_edge <= 3; header_edge++) begin
+      for (target = 0; target < 2; target++) begin
+        ring_write(ADDRESS_CTRL, 16'h0003);
+        if (target == 0) begin
+          header_in = {2'b00, 6'd0, ADDRESS_CTRL};
+          header_expected = {2'b01, 6'd0, ADDRESS_CTRL};
+          data_expected = 16'h0003;
+        end else begin
+          header_in = {2'b00, 6'd2, ADDRESS_CTRL};
+          header_expected = {2'b00, 6'd1, ADDRESS_CTRL};
+          data_expected = 16'h2468;
+        end
+        ring_frame_at_assertion(header_edge, header_in, 16'h2468, received, words_out, sampled_edges);
+        $display("header %h sampled at edge %0d after ring reset assertion: %0d words back, %h %h", header_in,
+                 header_edge, received, words_out[0], words_out[1]);
+
+        // Whole frame before the edge, lone header at it, nothing after it
+        if (header_edge < 0) begin
+          expected_count = 2;
+        end else if (header_edge == 0) begin
+          expected_count = 1;
+        end else begin
+          expected_count = 0;
+        end
+        checks++;
+        if (received != expected_count) begin
+          fail($sformatf("frame %h at edge %0d after ring reset assertion gave %0d words %h %h, expected %0d",
+                         header_in, header_edge, received, words_out[0], words_out[1], expected_count));
+        end else begin
+          if (received >= 1 && (words_out[0] != header_expected || sampled_edges[0] != header_edge)) begin
+            fail($sformatf("frame %h at edge %0d after ring reset assertion: header left as %h from edge %0d",
+                           header_in, header_edge, words_out[0], sampled_edges[0]));
+          end
+          if (received == 2 && (words_out[1] != data_expected || sampled_edges[1] != header_edge + 1)) begin
+            fail($sformatf("frame %h at edge %0d after ring reset assertion: data left as %h from edge %0d",
+                           header_in, header_edge, words_out[1], sampled_edges[1]));
+          end
+        end
+      end
+    end
     expect_register(ADDRESS_CTRL, 16'h0002, "CTRL after ring resets");
     repeat (24) @(posedge rclk);
 
