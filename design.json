@@ -10,15 +10,13 @@
     "rtl/lce_ring_node.sv",
     "rtl/lce_regs.sv",
     "rtl/lce_bist.sv",
-    "rtl/lce_wr_ingress.sv",
+    "rtl/lce_ingress.sv",
+    "rtl/lce_egress.sv",
     "rtl/lce_cmp_match.sv",
     "rtl/lce_cmp_size.sv",
     "rtl/lce_packer.sv",
-    "rtl/lce_wr_egress.sv",
-    "rtl/lce_rd_ingress.sv",
     "rtl/lce_dcp_parse.sv",
     "rtl/lce_dcp_rebuild.sv",
-    "rtl/lce_rd_egress.sv",
     "rtl/lce.sv"
   ],
   "inc": [],

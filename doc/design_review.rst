@@ -30,7 +30,7 @@ value.
      - A 3-bit index at depth 8 gives odd code lengths that an even-offset parser misses. At depth 8 a word can match a slot that an earlier word of its own group has just overwritten.
      - medium
      - The index field is 4 bits at every depth, and an index with bit 3 set is an error at depth 8. The matcher sees only the current content of each slot.
-     - model cases ``depth8_*``, ``codes``
+     - model cases ``depth8_eviction`` and ``index8_depth8``, ``codes``, ``make bench-depth8``
    * - 4
      - An error found after the first beat has left makes a per-line poison flag wrong on that beat, and a stale entry from the previous line was returned.
      - medium
@@ -40,7 +40,7 @@ value.
      - Gated registers with synchronous reset never see a reset edge at power-up, so an unknown BIST state can make ``hw_ready`` unknown.
      - medium
      - The synchronized reset is ORed into every clock gate's enable.
-     - four-state reset check, gate-level runs from random starts
+     - ``make reset-check`` (every bench output known after reset in four-state simulation)
    * - 6
      - A beat accepted in the cycle that BIST starts is written into a macro that BIST now owns, and under sustained traffic BIST never starts.
      - medium
@@ -90,7 +90,7 @@ value.
      - A frame that arrives just after ``rrst_n`` is released is lost, because the ring has no ready.
      - low
      - The interface specification gives the number of lost cycles.
-     - ``rreset``
+     - ``rreset`` (frames sampled at each edge around the assertion and the release of ``rrst_n``)
    * - 16
      - The macro's clock pins are named ``rclk`` and ``wclk``, so a script that finds the ring clock by pin name also finds the macros.
      - low

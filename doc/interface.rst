@@ -60,6 +60,9 @@ always compresses 16 words. On ``mw_`` a line has ``mw_beats + 1`` beats. Values
 with zeros to its last beat, and 3 gives the host's four beats unchanged. On ``mr_`` the same rule holds. On ``hr_``
 every line has four beats.
 
+After a reset of ``mclk``, ``hr_data``, ``hr_tag``, ``hr_poison``, ``mw_data``, ``mw_tag`` and ``mw_beats`` are 0 until
+the first beat is offered on their stream. While valid is low they hold the contents of the last beat offered.
+
 ``hr_poison`` is valid on every beat. It is high on the last beat of a line that had any decode error, and on every
 beat from the first group that failed, because the first beats can leave before the line has been parsed to its end.
 

@@ -109,24 +109,27 @@ Units
    ====================  ===========================================================================  ==============
    Unit                  Function                                                                     Rate
    ====================  ===========================================================================  ==============
-   ``lce_wr_ingress``    ``hw_`` port, two-beat input stage, writes the uncompressed-write buffer     1 beat/cycle
-   ``lce_cmp_match``     four words a cycle against the dictionary and earlier words of the group     1 group/cycle
-   ``lce_cmp_size``      line length, raw decision, four-group line delay                             1 group/cycle
-   ``lce_packer``        merges four codes a cycle into beats, pads the line, or passes raw beats     1 beat/cycle
-   ``lce_wr_egress``     ``mw_`` port from the packed-write buffer                                    1 beat/cycle
-   ``lce_rd_ingress``    ``mr_`` port, two-beat input stage, writes the compressed-read buffer        1 beat/cycle
-   ``lce_dcp_parse``     three-beat window and two-beat prefetch, four code positions a cycle         4 codes/cycle
-   ``lce_dcp_rebuild``   decodes fields, rebuilds four words a cycle with the dictionary              1 beat/cycle
-   ``lce_rd_egress``     ``hr_`` port from the rebuilt-read buffer                                    1 beat/cycle
-   ``lce_tracker``       slot pointers, reservations and line descriptors of the four buffers
-   ``lce_line_buffer``   two macros side by side, the BIST multiplexer and compare
-   ``lce_ring_node``     register ring node on ``rclk``
-   ``lce_regs``          registers on ``rclk`` and their request/acknowledge crossing to ``mclk``
-   ``lce_bist``          March C- over all eight macros, started from the ring
-   ``lce_ram_128x64``    wrapper of the ``fakeregfile_128x64`` macro
-   ``lce_clock_gate``    wrapper of the ICG cell, with the test enable on ``scan_en``
-   ``lce_sync``          two-flop synchronizer
+   ``u_wr_ingress``      ``hw_`` port, two-beat input stage, writes the uncompressed-write buffer     1 beat/cycle
+   ``u_cmp_match``       four words a cycle against the dictionary and earlier words of the group     1 group/cycle
+   ``u_cmp_size``        line length, raw decision, four-group line delay                             1 group/cycle
+   ``u_packer``          merges four codes a cycle into beats, pads the line, or passes raw beats     1 beat/cycle
+   ``u_wr_egress``       ``mw_`` port from the packed-write buffer                                    1 beat/cycle
+   ``u_rd_ingress``      ``mr_`` port, two-beat input stage, writes the compressed-read buffer        1 beat/cycle
+   ``u_dcp_parse``       three-beat window and two-beat prefetch, four code positions a cycle         4 codes/cycle
+   ``u_dcp_rebuild``     decodes fields, rebuilds four words a cycle with the dictionary              1 beat/cycle
+   ``u_rd_egress``       ``hr_`` port from the rebuilt-read buffer                                    1 beat/cycle
+   ``u_tracker``         slot pointers, reservations and line descriptors of the four buffers
+   ``u_uwb`` and others  two macros side by side, the BIST multiplexer and compare
+   ``u_ring_node``       register ring node on ``rclk``
+   ``u_regs``            registers on ``rclk`` and their request/acknowledge crossing to ``mclk``
+   ``u_bist``            March C- over all eight macros, started from the ring
    ====================  ===========================================================================  ==============
+
+Each unit is an instance of the module of its name with ``lce_`` in place of ``u_`` (``u_cmp_match`` is an
+``lce_cmp_match``), with three exceptions. Both ingress units are instances of ``lce_ingress`` and both egress units
+of ``lce_egress``, because each pair does the same work on a different stream, and the buffers are ``lce_line_buffer``.
+The macro, the clock gate and the synchronizer sit behind the wrappers ``lce_ram_128x64``, ``lce_clock_gate`` and
+``lce_sync``.
 
 Line buffers
 ~~~~~~~~~~~~

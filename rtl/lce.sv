@@ -226,28 +226,31 @@ module lce #(
   assign mrst = !mrst_n_sync;
   assign rrst = !rrst_n_sync;
 
+  // Rebuilt lines are always four beats
+  assign hr_beats = 2'd3;
+
   // Leave the chains to scan insertion
   assign scan_out = 8'd0;
 
   // Write direction
-  lce_wr_ingress u_wr_ingress (
+  lce_ingress u_wr_ingress (
     .clk(mclk),
     .rst(mrst),
     .hold(bist_hold),
     .cfg_valid(cfg_valid),
-    .hw_valid(hw_valid),
-    .hw_ready(hw_ready),
-    .hw_data(hw_data),
-    .hw_tag(hw_tag),
-    .hw_beats(hw_beats),
-    .uwb_alloc_ok(uwb_alloc_ok),
-    .uwb_alloc(uwb_alloc),
-    .uwb_wr_en(uwb_wr_en),
-    .uwb_wr_data(uwb_wr_data),
-    .uwb_wr_first(uwb_wr_first),
-    .uwb_wr_last(uwb_wr_last),
-    .uwb_wr_tag(uwb_wr_tag),
-    .uwb_wr_beats(uwb_wr_beats),
+    .in_valid(hw_valid),
+    .in_ready(hw_ready),
+    .in_data(hw_data),
+    .in_tag(hw_tag),
+    .in_beats(hw_beats),
+    .buffer_alloc_ok(uwb_alloc_ok),
+    .buffer_alloc(uwb_alloc),
+    .buffer_wr_en(uwb_wr_en),
+    .buffer_wr_data(uwb_wr_data),
+    .buffer_wr_first(uwb_wr_first),
+    .buffer_wr_last(uwb_wr_last),
+    .buffer_wr_tag(uwb_wr_tag),
+    .buffer_wr_beats(uwb_wr_beats),
     .idle(wr_ingress_idle)
   );
 
@@ -321,41 +324,41 @@ module lce #(
     .idle(packer_idle)
   );
 
-  lce_wr_egress u_wr_egress (
+  lce_egress #(.SIDE_BITS(2)) u_wr_egress (
     .clk(mclk),
     .rst(mrst),
-    .pwb_rd_ok(pwb_rd_ok),
-    .pwb_rd_tag(pwb_rd_tag),
-    .pwb_rd_beats(pwb_rd_beats),
-    .pwb_rd_data(pwb_rd_data),
-    .pwb_rd_en(pwb_rd_en),
-    .mw_valid(mw_valid),
-    .mw_ready(mw_ready),
-    .mw_data(mw_data),
-    .mw_tag(mw_tag),
-    .mw_beats(mw_beats),
+    .buffer_rd_ok(pwb_rd_ok),
+    .buffer_rd_tag(pwb_rd_tag),
+    .buffer_rd_side(pwb_rd_beats),
+    .buffer_rd_data(pwb_rd_data),
+    .buffer_rd_en(pwb_rd_en),
+    .out_valid(mw_valid),
+    .out_ready(mw_ready),
+    .out_data(mw_data),
+    .out_tag(mw_tag),
+    .out_side(mw_beats),
     .idle(wr_egress_idle)
   );
 
   // Read direction
-  lce_rd_ingress u_rd_ingress (
+  lce_ingress u_rd_ingress (
     .clk(mclk),
     .rst(mrst),
     .hold(bist_hold),
     .cfg_valid(cfg_valid),
-    .mr_valid(mr_valid),
-    .mr_ready(mr_ready),
-    .mr_data(mr_data),
-    .mr_tag(mr_tag),
-    .mr_beats(mr_beats),
-    .crb_alloc_ok(crb_alloc_ok),
-    .crb_alloc(crb_alloc),
-    .crb_wr_en(crb_wr_en),
-    .crb_wr_data(crb_wr_data),
-    .crb_wr_first(crb_wr_first),
-    .crb_wr_last(crb_wr_last),
-    .crb_wr_tag(crb_wr_tag),
-    .crb_wr_beats(crb_wr_beats),
+    .in_valid(mr_valid),
+    .in_ready(mr_ready),
+    .in_data(mr_data),
+    .in_tag(mr_tag),
+    .in_beats(mr_beats),
+    .buffer_alloc_ok(crb_alloc_ok),
+    .buffer_alloc(crb_alloc),
+    .buffer_wr_en(crb_wr_en),
+    .buffer_wr_data(crb_wr_data),
+    .buffer_wr_first(crb_wr_first),
+    .buffer_wr_last(crb_wr_last),
+    .buffer_wr_tag(crb_wr_tag),
+    .buffer_wr_beats(crb_wr_beats),
     .idle(rd_ingress_idle)
   );
 
@@ -400,20 +403,19 @@ module lce #(
     .idle(dcp_rebuild_idle)
   );
 
-  lce_rd_egress u_rd_egress (
+  lce_egress #(.SIDE_BITS(1)) u_rd_egress (
     .clk(mclk),
     .rst(mrst),
-    .rrb_rd_ok(rrb_rd_ok),
-    .rrb_rd_tag(rrb_rd_tag),
-    .rrb_rd_poison(rrb_rd_poison),
-    .rrb_rd_data(rrb_rd_data),
-    .rrb_rd_en(rrb_rd_en),
-    .hr_valid(hr_valid),
-    .hr_ready(hr_ready),
-    .hr_data(hr_data),
-    .hr_tag(hr_tag),
-    .hr_beats(hr_beats),
-    .hr_poison(hr_poison),
+    .buffer_rd_ok(rrb_rd_ok),
+    .buffer_rd_tag(rrb_rd_tag),
+    .buffer_rd_side(rrb_rd_poison),
+    .buffer_rd_data(rrb_rd_data),
+    .buffer_rd_en(rrb_rd_en),
+    .out_valid(hr_valid),
+    .out_ready(hr_ready),
+    .out_data(hr_data),
+    .out_tag(hr_tag),
+    .out_side(hr_poison),
     .idle(rd_egress_idle)
   );
 

@@ -1,24 +1,24 @@
-// Memory read ingress
-module lce_rd_ingress (
+// Stream ingress
+module lce_ingress (
   input  logic         clk,
   input  logic         rst,
   input  logic         hold,
   input  logic         cfg_valid,
 
-  input  logic         mr_valid,
-  output logic         mr_ready,
-  input  logic [127:0] mr_data,
-  input  logic [15:0]  mr_tag,
-  input  logic [1:0]   mr_beats,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  input  logic [15:0]  in_tag,
+  input  logic [1:0]   in_beats,
 
-  input  logic         crb_alloc_ok,
-  output logic         crb_alloc,
-  output logic         crb_wr_en,
-  output logic [127:0] crb_wr_data,
-  output logic         crb_wr_first,
-  output logic         crb_wr_last,
-  output logic [15:0]  crb_wr_tag,
-  output logic [1:0]   crb_wr_beats,
+  input  logic         buffer_alloc_ok,
+  output logic         buffer_alloc,
+  output logic         buffer_wr_en,
+  output logic [127:0] buffer_wr_data,
+  output logic         buffer_wr_first,
+  output logic         buffer_wr_last,
+  output logic [15:0]  buffer_wr_tag,
+  output logic [1:0]   buffer_wr_beats,
 
   output logic         idle
 );
@@ -56,10 +56,10 @@ module lce_rd_ingress (
 
   // Sample the port every cycle
   always_ff @(posedge clk) begin
-    port_valid <= mr_valid;
-    port_data <= mr_data;
-    port_tag <= mr_tag;
-    port_beats <= mr_beats;
+    port_valid <= in_valid;
+    port_data <= in_data;
+    port_tag <= in_tag;
+    port_beats <= in_beats;
   end
 
   // Remember ready of the sampled cycle
@@ -67,13 +67,13 @@ module lce_rd_ingress (
     if (rst) begin
       ready_seen <= 1'b0;
     end else begin
-      ready_seen <= mr_ready;
+      ready_seen <= in_ready;
     end
   end
 
   assign taken = port_valid & ready_seen;
 
-  // Track position in the memory line
+  // Track position in the line
   assign port_first = remaining == 2'd0;
   assign port_last = port_first ? (port_beats == 2'd0) : (remaining == 2'd1);
 
@@ -97,14 +97,14 @@ module lce_rd_ingress (
   end
 
   // Write the head beat, reserve on a first beat
-  assign crb_wr_en = stage_valid[0] & (~stage_first[0] | crb_alloc_ok);
-  assign crb_alloc = stage_valid[0] & stage_first[0] & crb_alloc_ok;
-  assign crb_wr_data = stage_data[0];
-  assign crb_wr_first = stage_first[0];
-  assign crb_wr_last = stage_last[0];
-  assign crb_wr_tag = stage_tag[0];
-  assign crb_wr_beats = stage_beats[0];
-  assign pop = crb_wr_en;
+  assign buffer_wr_en = stage_valid[0] & (~stage_first[0] | buffer_alloc_ok);
+  assign buffer_alloc = stage_valid[0] & stage_first[0] & buffer_alloc_ok;
+  assign buffer_wr_data = stage_data[0];
+  assign buffer_wr_first = stage_first[0];
+  assign buffer_wr_last = stage_last[0];
+  assign buffer_wr_tag = stage_tag[0];
+  assign buffer_wr_beats = stage_beats[0];
+  assign pop = buffer_wr_en;
 
   // Shift the stage and append the taken beat
   always_comb begin
@@ -151,16 +151,16 @@ module lce_rd_ingress (
 
   // Decide ready for the cycle after next
   // The beat of the current cycle is still unknown, so space is counted as if it arrives.
-  assign future = 3'(occupancy) + 3'(taken) - 3'(pop) + 3'(mr_ready);
+  assign future = 3'(occupancy) + 3'(taken) - 3'(pop) + 3'(in_ready);
   assign space_ok = future <= 3'd2;
-  assign line_allowed = ~hold & cfg_valid & crb_alloc_ok;
-  assign continuing = (remaining_next >= 2'd2) | ((remaining_next == 2'd1) & ~mr_ready);
+  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok;
+  assign continuing = (remaining_next >= 2'd2) | ((remaining_next == 2'd1) & ~in_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mr_ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      mr_ready <= space_ok & (line_allowed | continuing);
+      in_ready <= space_ok & (line_allowed | continuing);
     end
   end
 

@@ -1,20 +1,22 @@
-// Host read egress
-module lce_rd_egress (
+// Stream egress
+module lce_egress #(
+  // Beats on the memory write stream, poison on the host read stream
+  parameter int SIDE_BITS = 2
+) (
   input  logic         clk,
   input  logic         rst,
 
-  input  logic         rrb_rd_ok,
-  input  logic [15:0]  rrb_rd_tag,
-  input  logic         rrb_rd_poison,
-  input  logic [127:0] rrb_rd_data,
-  output logic         rrb_rd_en,
+  input  logic         buffer_rd_ok,
+  input  logic [15:0]  buffer_rd_tag,
+  input  logic [SIDE_BITS-1:0] buffer_rd_side,
+  input  logic [127:0] buffer_rd_data,
+  output logic         buffer_rd_en,
 
-  output logic         hr_valid,
-  input  logic         hr_ready,
-  output logic [127:0] hr_data,
-  output logic [15:0]  hr_tag,
-  output logic [1:0]   hr_beats,
-  output logic         hr_poison,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic [15:0]  out_tag,
+  output logic [SIDE_BITS-1:0] out_side,
 
   output logic         idle
 );
@@ -24,7 +26,7 @@ module lce_rd_egress (
 
   logic             fetch_valid;
   logic [15:0]      fetch_tag;
-  logic             fetch_poison;
+  logic [SIDE_BITS-1:0] fetch_side;
   logic             ready_seen;
   logic             valid_seen;
   logic             offer_seen;
@@ -34,7 +36,7 @@ module lce_rd_egress (
   logic [STAGE-1:0] stage_valid;
   logic [127:0]     stage_data [STAGE];
   logic [15:0]      stage_tag [STAGE];
-  logic [STAGE-1:0] stage_poison;
+  logic [SIDE_BITS-1:0] stage_side [STAGE];
   logic [STAGE-1:0] stage_valid_next;
   logic [STAGE-1:0] stage_shift;
   logic [STAGE-1:0] stage_load;
@@ -44,7 +46,7 @@ module lce_rd_egress (
   logic             offer_valid;
   logic [127:0]     offer_data;
   logic [15:0]      offer_tag;
-  logic             offer_poison;
+  logic [SIDE_BITS-1:0] offer_side;
   logic             output_load;
 
   // Learn of a transfer one cycle late
@@ -54,8 +56,8 @@ module lce_rd_egress (
       valid_seen <= 1'b0;
       offer_seen <= 1'b0;
     end else begin
-      ready_seen <= hr_ready;
-      valid_seen <= hr_valid;
+      ready_seen <= out_ready;
+      valid_seen <= out_valid;
       offer_seen <= offer_valid;
     end
   end
@@ -67,40 +69,38 @@ module lce_rd_egress (
   // The beat read last cycle is offered straight from the buffer when nothing older waits.
   always_comb begin
     offer_valid = fetch_valid;
-    offer_data = rrb_rd_data;
+    offer_data = buffer_rd_data;
     offer_tag = fetch_tag;
-    offer_poison = fetch_poison;
+    offer_side = fetch_side;
     if (stage_valid[head]) begin
       offer_valid = 1'b1;
       offer_data = stage_data[head];
       offer_tag = stage_tag[head];
-      offer_poison = stage_poison[head];
+      offer_side = stage_side[head];
     end
   end
-
-  // Rebuilt lines are always four beats
-  assign hr_beats = 2'd3;
 
   // Hold the output registers on the port ready
-  assign output_load = hr_ready | ~hr_valid;
+  // The data registers keep their last beat while nothing is offered, so that no unknown read data reaches the port
+  assign output_load = out_ready | ~out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hr_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (output_load) begin
-      hr_valid <= offer_valid;
+      out_valid <= offer_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hr_data <= '0;
-      hr_tag <= '0;
-      hr_poison <= '0;
-    end else if (output_load) begin
-      hr_data <= offer_data;
-      hr_tag <= offer_tag;
-      hr_poison <= offer_poison;
+      out_data <= '0;
+      out_tag <= '0;
+      out_side <= '0;
+    end else if (output_load && offer_valid) begin
+      out_data <= offer_data;
+      out_tag <= offer_tag;
+      out_side <= offer_side;
     end
   end
 
@@ -108,21 +108,21 @@ module lce_rd_egress (
   // Room counts the beat read last cycle and assumes no beat leaves before it lands.
   always_comb begin
     occupancy = 2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2]);
-    rrb_rd_en = rrb_rd_ok & ((3'(occupancy) - 3'(taken) + 3'(fetch_valid)) <= 3'd2);
+    buffer_rd_en = buffer_rd_ok & ((3'(occupancy) - 3'(taken) + 3'(fetch_valid)) <= 3'd2);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= rrb_rd_en;
+      fetch_valid <= buffer_rd_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rrb_rd_en) begin
-      fetch_tag <= rrb_rd_tag;
-      fetch_poison <= rrb_rd_poison;
+    if (buffer_rd_en) begin
+      fetch_tag <= buffer_rd_tag;
+      fetch_side <= buffer_rd_side;
     end
   end
 
@@ -153,18 +153,18 @@ module lce_rd_egress (
   always_ff @(posedge clk) begin
     for (int k = 0; k < STAGE; k++) begin
       if (stage_load[k]) begin
-        stage_data[k] <= rrb_rd_data;
+        stage_data[k] <= buffer_rd_data;
         stage_tag[k] <= fetch_tag;
-        stage_poison[k] <= fetch_poison;
+        stage_side[k] <= fetch_side;
       end else if (stage_shift[k] && k < STAGE - 1) begin
         stage_data[k] <= stage_data[(k + 1) % STAGE];
         stage_tag[k] <= stage_tag[(k + 1) % STAGE];
-        stage_poison[k] <= stage_poison[(k + 1) % STAGE];
+        stage_side[k] <= stage_side[(k + 1) % STAGE];
       end
     end
   end
 
-  assign idle = ~hr_valid & ~stage_valid[0] & ~fetch_valid;
+  assign idle = ~out_valid & ~stage_valid[0] & ~fetch_valid;
 
   // Check stage room
   always_ff @(posedge clk) begin
