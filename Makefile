@@ -4,7 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
--include tools/synth.mk
+include tools/synth.mk
+include tools/fourstate.mk
+include tests/bench.mk
+
+.DEFAULT_GOAL := ci
 
 # Inputs of layout
 SYNTH_NETLIST ?= build/synth/lce.v
@@ -32,7 +36,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	power-sources clean-flow ci bench
 
 # Checks of every landing
-CI_STEPS = bench place check-floorplan check-floorplan-fails place-equivalence early
+CI_STEPS = bench bench-depth8 reset-check place check-floorplan check-floorplan-fails place-equivalence early
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -41,9 +45,9 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Specification lock, design description and bench
+# Specification lock, design description, bench and mutants
 bench:
-	signoff run signoff/lce.toml --only lock,design,bench --out build/so-bench
+	signoff run signoff/lce.toml --only lock,design,bench,mutants --out build/so-bench
 
 place-equivalence: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
