@@ -43,7 +43,7 @@ After
      - pass, 100% lines and branches
    * - Mutants caught (all, control)
      - 28 of 30, 18 of 20
-     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20, then 28 of 30, 18 of 20 with the check below
    * - Cells after synthesis
      - 49,276
      - 48,449
@@ -60,6 +60,11 @@ After
      - 1.76%, 1.74%
      - 1.78%, 1.74%
 
-The new survivor is the reset value of one bit of ``hr_tag``, which no check read while valid was low. The rule above
-gives the bench something to check there. The setup figure moved by 41 ps with no change to the parser, whose paths are
+The new survivor was the reset value of one bit of ``hr_tag``, which no check read while valid was low. The bench now
+checks the rule above on both output streams in every run, and catches it in the ``latency`` run::
+
+   hr_ with valid low: tag 0008 ... expected tag 0000 ... (0 since mclk reset)
+
+A copy of the bench that expects a tag of 1 after reset fails ``workload`` with 35 errors and ``mreset`` with 732, so
+the check does read the outputs. The setup figure moved by 41 ps with no change to the parser, whose paths are
 still the worst, so that difference is placement noise and not a gain.

@@ -208,6 +208,16 @@ module lce_tb;
   logic [15:0] hr_tag_last;
   logic hr_poison_last;
 
+  // Last beat offered since the mclk reset, 0 before the first
+  logic [127:0] mw_data_offer;
+  logic [15:0] mw_tag_offer;
+  logic [1:0] mw_beats_offer;
+  logic mw_offered;
+  logic [127:0] hr_data_offer;
+  logic [15:0] hr_tag_offer;
+  logic hr_poison_offer;
+  logic hr_offered;
+
   // Reset watch
   logic checks_on;
   int mrst_low_edges;
@@ -795,6 +805,44 @@ module lce_tb;
         end
       end else begin
         hw_ready_low_run = 0;
+      end
+    end
+  end
+
+  // Outputs while valid is low
+  // Sampled on the falling edge, half a cycle after the outputs change. The rule starts when mrst_n is seen high,
+  // which the reset synchronizer holds off the lane's logic for two more edges.
+  always @(negedge mclk) begin
+    if (mrst_n !== 1'b1) begin
+      mw_offered = 1'b0;
+      mw_data_offer = '0;
+      mw_tag_offer = '0;
+      mw_beats_offer = '0;
+      hr_offered = 1'b0;
+      hr_data_offer = '0;
+      hr_tag_offer = '0;
+      hr_poison_offer = 1'b0;
+    end else if (checks_on) begin
+      if (mw_valid === 1'b1) begin
+        mw_offered = 1'b1;
+        mw_data_offer = mw_data;
+        mw_tag_offer = mw_tag;
+        mw_beats_offer = mw_beats;
+      end else if (mw_data !== mw_data_offer || mw_tag !== mw_tag_offer || mw_beats !== mw_beats_offer) begin
+        fail($sformatf("mw_ with valid low: tag %h beats %h data %h, expected tag %h beats %h data %h (%s)", mw_tag,
+                       mw_beats, mw_data, mw_tag_offer, mw_beats_offer, mw_data_offer,
+                       mw_offered ? "last beat offered" : "0 since mclk reset"));
+      end
+
+      if (hr_valid === 1'b1) begin
+        hr_offered = 1'b1;
+        hr_data_offer = hr_data;
+        hr_tag_offer = hr_tag;
+        hr_poison_offer = hr_poison;
+      end else if (hr_data !== hr_data_offer || hr_tag !== hr_tag_offer || hr_poison !== hr_poison_offer) begin
+        fail($sformatf("hr_ with valid low: tag %h poison %b data %h, expected tag %h poison %b data %h (%s)", hr_tag,
+                       hr_poison, hr_data, hr_tag_offer, hr_poison_offer, hr_data_offer,
+                       hr_offered ? "last beat offered" : "0 since mclk reset"));
       end
     end
   end
