@@ -42,7 +42,7 @@ utilization is cells, taps and macros over the core.
      - none reported
      - not routed
    * - ``r03-bench``
-     - ``096d8b6``
+     - ``b68c12b``
      - bench on RTL
      - none
      - none
@@ -52,6 +52,14 @@ utilization is cells, taps and macros over the core.
      - none
      - none
      - none
-
-``r03-bench`` is ``make bench`` (lock, design and bench of sign-off) on the RTL. Its figures are in the README, and
-its runs are listed in the testbench's record once the bench is complete.
+   * - ``r04-reset-check``
+     - ``8d0145b``
+     - placement
+     - 48,449
+     - 8,917
+     - 52.2%
+     - +108.3
+     - 0
+     - +7.5
+     - none reported
+     - not routed

@@ -6,32 +6,34 @@ compressed read lines on their way back to the host, at one line every four cycl
 built in ASAP7 at 800 MHz as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros,
 with a power grid fed from flip-chip bumps.
 
-![Placed lane, run r02-place](doc/layout.png)
+![Placed lane, run r04-reset-check](doc/layout.png)
 
-*Placed design of run `r02-place`: the four macro pairs under their buses on the north edge, the ring, scan, clock and
+*Placed design of run `r04-reset-check`: the four macro pairs under their buses on the north edge, the ring, scan, clock and
 reset pins on the south edge.*
 
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and
 the trial netlist meets 1.25 ns after placement. The clock tree, routing, the GDS and the full sign-off have not run
-yet, so every layout figure below is from placement or an estimate. The figures come from commit `096d8b6`, through the
+yet, so every layout figure below is from placement or an estimate. The figures come from commit `53a80c5` and the
 runs named in the table, which are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.25 ns | no negative slack | +67.2 ps after placement, ideal clocks | `r02-place` |
-| Hold at SS and FF | no negative slack | +7.8 ps at SS before repair; FF not run | `r02-place` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.25 ns | no negative slack | WNS +108.3 ps, TNS 0 after placement, ideal clocks | `r04-reset-check` |
+| Hold at SS and FF | no negative slack | +7.5 ps at SS before repair; FF not run | `r04-reset-check` |
 | Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
 | Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
 | Read latency without contention | 12 cycles at most | 10 | `r03-bench` |
-| Standard cells | about 50,000 (ceiling 100,000) | 49,276 at dictionary depth 16 | `r02-place` |
-| SLVT share | 25% of cells at most | 5.4% | `r01-synth` |
-| Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.4% | `r02-place` |
-| Static IR drop | 3% at 1.25 times peak (2.4% at peak) | 1.76% VDD, 1.74% VSS, estimate | `r02-place` |
+| Standard cells | about 50,000 (ceiling 100,000) | 48,449 at dictionary depth 16 (46,754 at depth 8) | `r04-reset-check`, `r01-synth` |
+| SLVT share | 25% of cells at most | 5.2% | `r04-reset-check` |
+| Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.2% | `r04-reset-check` |
+| Static IR drop | 3% at 1.25 times peak (2.4% at peak) | 1.78% VDD, 1.74% VSS, estimate at 60 mW | `r04-reset-check` |
 | Scan | eight chains | eight, 1,231 to 1,232 flip-flops | `r02-place` |
 | Signal layers | M1 to M7 | not routed | none |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | `r03-bench` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 28 of 30 and 18 of 20 | `r03-bench`, `r04-reset-check` |
+| Four-state reset check | no unknown output after reset | 3 runs pass | `r04-reset-check` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and the early checks pass; the rest not run | `r04-reset-check` |
 
 Open items: the outline must be sized for 48% at RTL freeze, and the clock tree, routing, GDS, hand-off views and the
 full sign-off in both modes are still to come.
