@@ -24,9 +24,9 @@ SYNTH_LIBS := $(foreach vt,RVT SLVT, \
 # Candidate netlist of the equivalence check and its working folder
 EQ_NETLIST ?= $(SYNTH_DIR)/lce.v
 EQ_NAME ?= $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
-EQ_WORK = $(abspath $(shell mkdir -p build && realpath build))/eqcheck/$(EQ_NAME)
+EQ_WORK = $(abspath $(shell mkdir -p build && realpath build))/equivalence/$(EQ_NAME)
 
-.PHONY: synth eqcheck macro-liberty
+.PHONY: synth equivalence macro-liberty
 
 macro-liberty: $(MACRO_LIB)
 
@@ -50,7 +50,7 @@ $(SYNTH_DIR)/ref.v: $(SYNTH_SOURCES) $(MACRO_LIB)
 		$(if $(SYNTH_DEPTH),-G DEPTH=$(SYNTH_DEPTH)) --remove-port scan_out \
 		--findings $(SYNTH_DIR)/ref.found -o $@ $(SYNTH_SOURCES)
 
-# Prove a netlist equal to the RTL: make eqcheck EQ_NETLIST=build/place/lce.v
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/ref.v
+# Prove a netlist equal to the RTL: make equivalence EQ_NETLIST=build/place/lce.v
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/ref.v
 	tclsh tools/eqcheck/job.tcl $(EQ_WORK) $(SYNTH_DIR)/ref.v $(EQ_NETLIST) $(SYNTH_DIR)/stages
 	cd $(EQ_WORK) && eqcheck --config job.yaml
