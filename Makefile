@@ -50,7 +50,7 @@ bench:
 	signoff run signoff/lce.toml --only lock,design,bench,mutants --out build/so-bench
 
 place-equivalence: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
