@@ -81,10 +81,30 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
 
 place-netlist: $(PLACED_NETLIST)
 
-# Later stages
-cts route final:
-	@echo "$@: this stage is not in the flow yet"
-	@exit 1
+# Clock tree, macro clocks and timing repair
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl
+ROUTE_SCRIPTS = flow/route_macro_pins.tcl flow/route_global.tcl flow/route_detail.tcl
+FINAL_SCRIPTS = flow/final_layers.tcl flow/final_reports.tcl
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(FLOW) do-cts
+
+# Global route with repair, then detailed route and filler cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(FLOW) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final reports and GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(FLOW) do-final do-gds
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)

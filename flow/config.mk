@@ -46,3 +46,17 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and routing
+# Timing is repaired after the macros join the tree and the SDC is read
+# again with the tree's latencies, so the tree step's own repair is skipped
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_macro_pins.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl
+export GDS_ALLOW_EMPTY = fake.*
