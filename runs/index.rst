@@ -63,3 +63,14 @@ utilization is cells, taps and macros over the core.
      - +7.5
      - none reported
      - not routed
+   * - ``r05-route-trial``
+     - ``8e78a42``
+     - GDS
+     - 57,772 (final)
+     - none
+     - 53.3%
+     - +67.0
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 2
