@@ -36,7 +36,7 @@ set mclk_outside [at_mean_arrival mclk]
 set rclk_outside [at_mean_arrival rclk]
 
 # Ports of the mclk domain
-set mclk_inputs [get_ports {mrst_n scan_en scan_in* hw_valid hw_data* hw_tag* hw_beats* hr_ready mr_valid mr_data* mr_tag* mr_beats* mw_ready}]
+set mclk_inputs [get_ports {scan_en scan_in* hw_valid hw_data* hw_tag* hw_beats* hr_ready mr_valid mr_data* mr_tag* mr_beats* mw_ready}]
 set mclk_outputs [get_ports {scan_out* hw_ready hr_valid hr_data* hr_tag* hr_beats* hr_poison mr_ready mw_valid mw_data* mw_tag* mw_beats*}]
 set_input_delay {*}$mclk_outside -max 4000 $mclk_inputs
 set_input_delay {*}$mclk_outside -min 0 $mclk_inputs
@@ -44,9 +44,18 @@ set_output_delay {*}$mclk_outside -max 4000 $mclk_outputs
 set_output_delay {*}$mclk_outside -min 0 $mclk_outputs
 
 # Ports of the rclk domain
-set rclk_inputs [get_ports {rrst_n ring_in_valid ring_in*}]
+set rclk_inputs [get_ports {ring_in_valid ring_in*}]
 set rclk_outputs [get_ports {ring_out_valid ring_out*}]
 set_input_delay {*}$rclk_outside -max 4000 $rclk_inputs
 set_input_delay {*}$rclk_outside -min 0 $rclk_inputs
 set_output_delay {*}$rclk_outside -max 4000 $rclk_outputs
 set_output_delay {*}$rclk_outside -min 0 $rclk_outputs
+
+# Resets are asynchronous at the pins and enter only through synchronizers;
+# time them from the pin and bound them to one shift period
+set_input_delay -clock mclk 0 [get_ports mrst_n]
+set_input_delay -clock rclk 0 [get_ports rrst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {mrst_n rrst_n}]
+
+# Hold is meaningless for an asynchronous input
+set_false_path -hold -from [get_ports {mrst_n rrst_n}]

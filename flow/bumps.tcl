@@ -2,9 +2,13 @@
 
 source [file join [file dirname [info script]] bump_sites.tcl]
 
-# A bump lands on a square of M9 as wide as its pad; straps of the other
-# net that cross the square stop short of it, and the square takes the M8
-# straps of its own net through the same vias as the grid
+# A bump lands on a square of M9 as wide as its pad. The landing widens to
+# cover each M9 strap of its own net that it meets or comes nearer than the
+# clearance, and each M8 strap of its own net that it crosses. Straps of the
+# other net that cross it or come nearer stop short of it, and the landing
+# takes the M8 straps of its own net through the same vias as the grid
+# The clearance is the deck's M9 spacing for wide metal, 1 um beside
+# shapes at least 1 um wide that run side by side for 1.8 um or more
 set pad_size 16.0
 set clearance 1.0
 
@@ -39,6 +43,40 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
 }
 
+# Widen a landing across the M9 straps of its own net within the clearance,
+# and across the M8 straps of its own net that it crosses, so that the vias
+# on them stay inside the landing
+proc cover_straps {stripes x1 y1 x2 y2 gap} {
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach stripe $stripes {
+            set margin [expr {[[$stripe getTechLayer] getName] == "M9" ? $gap : 0}]
+            if {![overlaps $stripe [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]} {
+                continue
+            }
+            if {[$stripe dy] >= [$stripe dx]} {
+                set low [expr {min($x1, [$stripe xMin])}]
+                set high [expr {max($x2, [$stripe xMax])}]
+                if {$low != $x1 || $high != $x2} {
+                    set x1 $low
+                    set x2 $high
+                    set changed 1
+                }
+            } else {
+                set low [expr {min($y1, [$stripe yMin])}]
+                set high [expr {max($y2, [$stripe yMax])}]
+                if {$low != $y1 || $high != $y2} {
+                    set y1 $low
+                    set y2 $high
+                    set changed 1
+                }
+            }
+        }
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
 set half [expr {round($pad_size / 2.0 * $dbu)}]
 set gap [expr {round($clearance * $dbu)}]
 set landed 0
@@ -47,10 +85,14 @@ foreach {net_name x y} [bump_sites $die_width $die_height] {
     set other [$block findNet [expr {$net_name == "VDD" ? "VSS" : "VDD"}]]
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
-    set x1 [expr {$cx - $half}]
-    set y1 [expr {$cy - $half}]
-    set x2 [expr {$cx + $half}]
-    set y2 [expr {$cy + $half}]
+    set pad_x1 [expr {$cx - $half}]
+    set pad_y1 [expr {$cy - $half}]
+    set pad_x2 [expr {$cx + $half}]
+    set pad_y2 [expr {$cy + $half}]
+
+    # Widen the landing over its own straps
+    lassign [supply_shapes $net] stripes vias
+    lassign [cover_straps $stripes $pad_x1 $pad_y1 $pad_x2 $pad_y2 $gap] x1 y1 x2 y2
 
     # Cut the other net's M9 straps and drop its vias under the pad
     lassign [supply_shapes $other] stripes vias
@@ -118,9 +160,10 @@ foreach {net_name x y} [bump_sites $die_width $die_height] {
         $bterm setSpecial
     }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 $x1 $y1 $x2 $y2
+    odb::dbBox_create $pin $m9 $pad_x1 $pad_y1 $pad_x2 $pad_y2
     $pin setPlacementStatus FIRM
     incr landed
-    puts [format "bumps: %s landed at (%.1f, %.1f)" $net_name $x $y]
+    puts [format "bumps: %s landed at (%.1f, %.1f) on M9 from (%.2f, %.2f) to (%.2f, %.2f)" $net_name $x $y \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
 puts "bumps: $landed landing squares of $pad_size um"

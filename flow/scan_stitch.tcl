@@ -213,10 +213,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Drive the chain's SE pins through its own branch of buffers
+    # The nets take names apart from their buffers, since a net named like
+    # an instance spoils the reading of extracted parasitics
     lassign [centre [lindex $order [expr {[llength $order] / 2}]]] x y
     set trunk [new_cell $trunk_master scan_enable_chain_$chain $x $y]
     [$trunk findITerm A] connect $scan_enable
-    set branch [odb::dbNet_create $block scan_enable_chain_$chain]
+    set branch [odb::dbNet_create $block scan_enable_chain_${chain}_net]
     [$trunk findITerm Y] connect $branch
     set segment 0
     for {set start 0} {$start < [llength $order]} {incr start $segment_size} {
@@ -225,7 +227,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set name scan_enable_${chain}_$segment
         set buffer [new_cell $segment_master $name $x $y]
         [$buffer findITerm A] connect $branch
-        set leaf [odb::dbNet_create $block $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $leaf
         foreach flop $members {
             [$flop findITerm SE] connect $leaf
