@@ -74,3 +74,14 @@ utilization is cells, taps and macros over the core.
      - +8.8 (FF)
      - 0
      - 2
+   * - ``r06-route-fix``
+     - ``bbc1f5b``
+     - GDS
+     - 57,790 (final)
+     - none
+     - 53.3%
+     - +78.8 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0

@@ -14,15 +14,17 @@ reset pins on the south edge.*
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and
-the trial netlist meets 1.25 ns after placement. A first trial of the clock tree, routing and GDS (run
-`r05-route-trial`) meets timing in functional mode with two router violations left, but the full sign-off, DRC, LVS,
-power and the sign-off drop have not run on a routed design yet. The figures come from commit `53a80c5` and the
-runs named in the table, which are recorded in `runs/`.
+the trial netlist meets 1.25 ns after placement. The clock tree, routing and GDS (run `r06-route-fix`) reach a layout
+with no router violation on which sign-off's slack, clocks, electrical, routing and parasitics checks pass in both
+modes at every corner. The full sign-off, DRC, LVS, power, the sign-off drop and gate-level simulation have not run on
+a routed design yet. The figures come from commit `bbc1f5b` and the runs named in the table, which are recorded in
+`runs/`. Run `r04-reset-check` has the same RTL and placement scripts as `bbc1f5b` but for the scan-enable net names
+and the bump landings.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 1.25 ns | no negative slack | WNS +108.3 ps, TNS 0 after placement, ideal clocks | `r04-reset-check` |
-| Hold at SS and FF | no negative slack | +8.8 ps at FF after routing (functional); scan shift -13 ps on 2 reset paths | `r05-route-trial` |
+| Setup and hold, routed, sign-off's timing | no negative slack in either mode at any corner | setup +78.8 ps at SS, hold +9.0 ps at FF | `r06-route-fix` |
 | Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
 | Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
 | Read latency without contention | 12 cycles at most | 10 | `r03-bench` |
@@ -31,15 +33,15 @@ runs named in the table, which are recorded in `runs/`.
 | Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.2% | `r04-reset-check` |
 | Static IR drop | 3% at 1.25 times peak (2.4% at peak) | 1.78% VDD, 1.74% VSS, estimate at 60 mW | `r04-reset-check` |
 | Scan | eight chains | eight, 1,231 to 1,232 flip-flops | `r02-place` |
-| Signal layers | M1 to M7 | routed on M2 to M7, 2 router violations on the M9 grid | `r05-route-trial` |
+| Signal layers, routing | M1 to M7, no violation | routed on M2 to M7, 0 router violations | `r06-route-fix` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 28 of 30 and 18 of 20 | `r03-bench`, `r04-reset-check` |
 | Four-state reset check | no unknown output after reset | 3 runs pass | `r04-reset-check` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and the early checks pass; the rest not run | `r04-reset-check` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, the early checks, slack, clocks, electrical, routing and parasitics pass; the rest not run | `r04-reset-check`, `r06-route-fix` |
 
-Open items: the outline must be sized for 48% at RTL freeze; the routed trial's open items (scan-enable net names,
-the reset inputs' hold check in scan shift, M9 spacing at one bump landing) are listed in its record; the hand-off
-views, `make signoff` and the full sign-off in both modes are still to come. Four mutants survive the bench because no
-port can show them; they are listed with their reasons in the bench's record.
+Open items: the outline must be sized for 48% at RTL freeze; the hand-off views, `make signoff`, gate-level simulation,
+the scan shift simulation and the full sign-off in both modes, with DRC, LVS, power and the drop, are still to come.
+Four mutants survive the bench because no port can show them; they are listed with their reasons in the bench's
+record.
 
 ## Building
 
