@@ -85,3 +85,14 @@ utilization is cells, taps and macros over the core.
      - +9.0 (FF, sign-off)
      - 0
      - 0
+   * - ``r07-signoff-first``
+     - ``bbc1f5b``
+     - sign-off
+     - 48,441 (synthesis)
+     - 7,956
+     - 53.3%
+     - +78.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 8 (M9.W.5)

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lce.v"
-def = "build/final/lce.def"
-gds = "build/final/lce.gds"
+def = "build/flow/results/asap7/lce/base/6_final.def"
+gds = "build/flow/results/asap7/lce/base/6_final.gds"
 
 # Functional, memory test included
 [[mode]]
@@ -35,6 +35,25 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 what = "constant_output"
 names = ["hr_beats"]
 reason = "the host read stream keeps the common beat-count field, which is always 3 because every rebuilt line has four beats"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch between the last mclk flip-flop of chain 7 and the ring's rclk registers that end the chain, so that shift passes each bit once whatever the skew between the two clocks"
+
+# Synthesis simplifies the matcher's candidate masks
+[[retimed]]
+registers = ["u_cmp_match.*"]
+reason = "synthesis simplified the next state of the matcher's candidate-mask and index registers using states that the RTL never reaches; the equivalence check proves the netlist equal to the RTL at every output, and the bench passes on the synthesized and final netlists"
+
+# Chain 7 ends on a ring register
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_regs.*"]
+to = ["scan_out"]
+reason = "the ring registers end chain 7, the last of them in u_regs, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
 
 # Resets
 [[crossing]]
