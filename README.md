@@ -15,11 +15,12 @@ reset pins on the south edge.*
 
 The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and
 the trial netlist meets 1.25 ns after placement. The clock tree, routing and GDS (run `r06-route-fix`) reach a layout
-with no router violation on which sign-off's slack, clocks, electrical, routing and parasitics checks pass in both
-modes at every corner. The full sign-off, DRC, LVS, power, the sign-off drop and gate-level simulation have not run on
-a routed design yet. The figures come from commit `bbc1f5b` and the runs named in the table, which are recorded in
-`runs/`. Run `r04-reset-check` has the same RTL and placement scripts as `bbc1f5b` but for the scan-enable net names
-and the bump landings.
+with no router violation, and the whole sign-off on it (run `r07-signoff-first`) ends SIGNOFF OPEN: 27 checks pass, and
+the one open item, in `signoff/pending`, is DRC's M9 maximum width at the eight bump landings.
+
+The layout figures come from the scripts of commit `bbc1f5b`, and the sign-off figures from that layout judged with the
+sign-off configuration of commit `d551eca`. Each row names its run, recorded in `runs/`. Run `r04-reset-check`
+has the same RTL and placement scripts as `bbc1f5b` but for the scan-enable net names and the bump landings.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,15 +32,16 @@ and the bump landings.
 | Standard cells | about 50,000 (ceiling 100,000) | 48,449 at dictionary depth 16 (46,754 at depth 8) | `r04-reset-check`, `r01-synth` |
 | SLVT share | 25% of cells at most | 5.2% | `r04-reset-check` |
 | Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.2% | `r04-reset-check` |
-| Static IR drop | 3% at 1.25 times peak (2.4% at peak) | 1.78% VDD, 1.74% VSS, estimate at 60 mW | `r04-reset-check` |
+| Static IR drop | 3% at 1.25 times peak (2.4% at the workload's power) | 1.42% at 47.1 mW (24.6 mW in the macros) | `r07-signoff-first` |
 | Scan | eight chains | eight, 1,231 to 1,232 flip-flops | `r02-place` |
 | Signal layers, routing | M1 to M7, no violation | routed on M2 to M7, 0 router violations | `r06-route-fix` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 28 of 30 and 18 of 20 | `r03-bench`, `r04-reset-check` |
 | Four-state reset check | no unknown output after reset | 3 runs pass | `r04-reset-check` |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants, the early checks, slack, clocks, electrical, routing and parasitics pass; the rest not run | `r04-reset-check`, `r06-route-fix` |
+| DRC | no marker beyond a stock block's | 8 markers of M9.W.5 (maximum width) at the bump landings | `r07-signoff-first` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC open | `r07-signoff-first` |
 
-Open items: the outline must be sized for 48% at RTL freeze; the hand-off views, `make signoff`, gate-level simulation,
-the scan shift simulation and the full sign-off in both modes, with DRC, LVS, power and the drop, are still to come.
+Open items: the bump landings must be rebuilt from M9 straps of at most 2 um; the outline must be sized for 48% at RTL
+freeze; the hand-off views, `make signoff` and the scan shift simulation are still to come.
 Four mutants survive the bench because no port can show them; they are listed with their reasons in the bench's
 record.
 
