@@ -274,10 +274,28 @@ Size and floorplan
 
 The planned size is 50,000 standard cells. At about 0.14 um\ :sup:`2` a cell that is 7,000 um\ :sup:`2`, and the eight
 macros add 8 x 8.36 um x 33.6 um = 2,247 um\ :sup:`2`. At 48% utilization the core needs about 19,300 um\ :sup:`2`,
-so the outline starts at 200 um by 100 um, twice as wide as tall.
+which set the trial outline at 200 um by 100 um.
+
+The outline was fixed at RTL freeze from the synthesized netlist, as the table shows. The die is 197.64 um by 98.82 um,
+twice as wide as tall, and the core lies 1.08 um (four rows) inside it on every side, so that it spans a whole number
+of rows and placement sites. Scan flip-flops, the clock tree and timing repair come after synthesis and raise the
+utilization of the routed design by about six points.
+
+.. table:: Utilization at RTL freeze
+
+   =======================================  ==================
+   Item                                     Area (um\ :sup:`2`)
+   =======================================  ==================
+   Standard cells (48,441, synthesized)     6,715.4
+   Macros (8)                               2,247.2
+   Tap cells (3,733)                        108.9
+   Sum                                      9,071.4
+   Core, 195.48 um x 96.66 um               18,895.1
+   Utilization                              48.0%
+   =======================================  ==================
 
 All four data buses leave by the north edge, west to east in the data spine's order: host write in, host read out,
-memory read in and memory write out. That is 593 pins on 200 um, about 0.34 um apart, so they alternate between M5
+memory read in and memory write out. That is 593 pins on 197.64 um, 0.32 um apart, so they alternate between M5
 (pitch 0.048 um) and M7 (pitch 0.064 um). Inside a group the handshake pins come first, then data, tag and beats, each
 least significant bit first. The ring, scan, clock and reset pins are on the south edge.
 
@@ -293,7 +311,7 @@ Power
 -----
 
 Supply enters from flip-chip bumps on a 50 um grid, with the first site 25 um in from the lower-left corner. VDD is at
-the sites where the sum of the row and column indices is even and VSS elsewhere. On the 200 um by 100 um outline that
+the sites where the sum of the row and column indices is even and VSS elsewhere. On the 197.64 um by 98.82 um outline that
 gives four of each.
 
 .. table:: Bump sites
@@ -313,8 +331,26 @@ in the macros, or about 3 W/mm\ :sup:`2`.
 
 The limit is a static drop of 3% per rail at 1.25 times the peak workload's power. Static drop is linear in the load
 current, so that is 2.4% (16.8 mV of 0.7 V) at the workload's own power, which is what sign-off measures. The grid has
-an M9 landing segment at each bump, interleaved M8 and M9 straps at a fine pitch, M7, M6 and M5 straps with M5 over the
-macros, and M1 and M2 rails. M8 and M9 carry power only, and signals use M1 to M7. Once sized, the grid is not thinned.
+interleaved M8 and M9 straps at a fine pitch, M7, M6 and M5 straps with M5 over the macros, and M1 and M2 rails. M8 and
+M9 carry power only, and signals use M1 to M7. Once sized, the grid is not thinned.
+
+.. table:: Grid straps
+
+   =====  ==========  ================  =============================================
+   Layer  Width (um)  Pitch a net (um)  Notes
+   =====  ==========  ================  =============================================
+   M9     1.5         5.0               vertical, centred on multiples of 2.5 um
+   M8     1.6         6.0               horizontal
+   M7     0.544       10.8              vertical
+   M6     0.288       5.4               horizontal
+   M5     0.12        2.7               vertical, also over the macros' M4 pins
+   M1/M2  0.018       0.54              rails on every row
+   =====  ==========  ================  =============================================
+
+A bump lands on the M9 straps under its 16 um pad. Because the M9 straps are centred on multiples of 2.5 um, a strap
+passes through every bump site, and seven straps lie under each pad. Those of the other net are cut 1.2 um clear of
+the pad, and their segment under the pad is redrawn on the bump's net and joined to its M8 straps, so the landing is
+seven straps of one net. The deck limits M9 to 2 um of width, which rules out a solid pad.
 
 Test
 ----

@@ -2,26 +2,25 @@
 
 source [file join [file dirname [info script]] bump_sites.tcl]
 
-# A bump lands on a square of M9 as wide as its pad. The landing widens to
-# cover each M9 strap of its own net that it meets or comes nearer than the
-# clearance, and each M8 strap of its own net that it crosses. Straps of the
-# other net that cross it or come nearer stop short of it, and the landing
-# takes the M8 straps of its own net through the same vias as the grid
-# The clearance is the deck's M9 spacing for wide metal, 1 um beside
-# shapes at least 1 um wide that run side by side for 1.8 um or more
+# A bump lands on the M9 straps under its pad. The grid's M9 straps are
+# already centred on the bump sites' columns, so the landing keeps them and
+# gives every strap under the pad to the bump's net. A strap of the other
+# net is cut clear of the pad, the cut segment is redrawn on the bump's net,
+# and it takes the M8 straps of that net underneath through the grid's vias.
+# The deck limits M9 to 2 um wide, which rules out a solid pad
+# The end gap is more than the deck's 1 um between wide M9 edges
 set pad_size 16.0
-set clearance 1.0
+set end_gap 1.2
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set m9 [$tech findLayer M9]
+set m9 [[[ord::get_db] getTech] findLayer M9]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Find a net's stripes and vias on the top two layers
-proc supply_shapes {net} {
+# Find a net's stripes on one layer and its vias up to M9
+proc supply_shapes {net layer_name} {
     set stripes {}
     set vias {}
     foreach swire [$net getSWires] {
@@ -31,7 +30,7 @@ proc supply_shapes {net} {
                 if {$via != "NULL" && [[$via getTopLayer] getName] == "M9"} {
                     lappend vias $box
                 }
-            } elseif {[[$box getTechLayer] getName] in {M8 M9}} {
+            } elseif {[[$box getTechLayer] getName] == $layer_name} {
                 lappend stripes $box
             }
         }
@@ -43,115 +42,100 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
 }
 
-# Widen a landing across the M9 straps of its own net within the clearance,
-# and across the M8 straps of its own net that it crosses, so that the vias
-# on them stay inside the landing
-proc cover_straps {stripes x1 y1 x2 y2 gap} {
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach stripe $stripes {
-            set margin [expr {[[$stripe getTechLayer] getName] == "M9" ? $gap : 0}]
-            if {![overlaps $stripe [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]} {
-                continue
-            }
-            if {[$stripe dy] >= [$stripe dx]} {
-                set low [expr {min($x1, [$stripe xMin])}]
-                set high [expr {max($x2, [$stripe xMax])}]
-                if {$low != $x1 || $high != $x2} {
-                    set x1 $low
-                    set x2 $high
-                    set changed 1
-                }
-            } else {
-                set low [expr {min($y1, [$stripe yMin])}]
-                set high [expr {max($y2, [$stripe yMax])}]
-                if {$low != $y1 || $high != $y2} {
-                    set y1 $low
-                    set y2 $high
-                    set changed 1
-                }
-            }
-        }
-    }
-    return [list $x1 $y1 $x2 $y2]
-}
-
 set half [expr {round($pad_size / 2.0 * $dbu)}]
-set gap [expr {round($clearance * $dbu)}]
+set gap [expr {round($end_gap * $dbu)}]
 set landed 0
+set redrawn 0
 foreach {net_name x y} [bump_sites $die_width $die_height] {
     set net [$block findNet $net_name]
     set other [$block findNet [expr {$net_name == "VDD" ? "VSS" : "VDD"}]]
+    set swire [lindex [$net getSWires] 0]
     set cx [expr {round($x * $dbu)}]
     set cy [expr {round($y * $dbu)}]
-    set pad_x1 [expr {$cx - $half}]
-    set pad_y1 [expr {$cy - $half}]
-    set pad_x2 [expr {$cx + $half}]
-    set pad_y2 [expr {$cy + $half}]
+    set x1 [expr {$cx - $half}]
+    set x2 [expr {$cx + $half}]
+    set y1 [expr {$cy - $half}]
+    set y2 [expr {$cy + $half}]
 
-    # Widen the landing over its own straps
-    lassign [supply_shapes $net] stripes vias
-    lassign [cover_straps $stripes $pad_x1 $pad_y1 $pad_x2 $pad_y2 $gap] x1 y1 x2 y2
-
-    # Cut the other net's M9 straps and drop its vias under the pad
-    lassign [supply_shapes $other] stripes vias
-    foreach via $vias {
-        if {[overlaps $via [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]} {
-            odb::dbSBox_destroy $via
+    # Stretch the landing over any M8 strap of its own net that the pad's
+    # edge cuts, so that the vias onto it stay inside
+    lassign [supply_shapes $net M8] own_m8 own_vias
+    foreach stripe $own_m8 {
+        if {[overlaps $stripe $x1 $y1 $x2 $y2]} {
+            set y1 [expr {min($y1, [$stripe yMin])}]
+            set y2 [expr {max($y2, [$stripe yMax])}]
         }
     }
-    foreach stripe $stripes {
-        if {[[$stripe getTechLayer] getName] != "M9"} {
+
+    # Keep the bump's own straps under the pad
+    set strips {}
+    lassign [supply_shapes $net M9] own_m9 unused
+    foreach stripe $own_m9 {
+        set centre [expr {([$stripe xMin] + [$stripe xMax]) / 2}]
+        if {$centre >= $x1 && $centre <= $x2 && [overlaps $stripe $x1 $y1 $x2 $y2]} {
+            lappend strips [list [$stripe xMin] [$stripe xMax]]
+        }
+    }
+
+    # Cut the other net's straps clear of the pad and drop their vias there
+    lassign [supply_shapes $other M9] other_m9 other_vias
+    foreach stripe $other_m9 {
+        set centre [expr {([$stripe xMin] + [$stripe xMax]) / 2}]
+        if {$centre < $x1 || $centre > $x2 || ![overlaps $stripe $x1 [expr {$y1 - $gap}] $x2 [expr {$y2 + $gap}]]} {
             continue
         }
-        if {![overlaps $stripe [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]} {
-            continue
-        }
-        set swire [$stripe getSWire]
+        set other_swire [$stripe getSWire]
         set sx1 [$stripe xMin]
         set sy1 [$stripe yMin]
         set sx2 [$stripe xMax]
         set sy2 [$stripe yMax]
         set type [$stripe getWireShapeType]
+        set kept {}
+        foreach via $other_vias {
+            if {[overlaps $via $sx1 [expr {$y1 - $gap}] $sx2 [expr {$y2 + $gap}]]} {
+                odb::dbSBox_destroy $via
+            } else {
+                lappend kept $via
+            }
+        }
+        set other_vias $kept
         odb::dbSBox_destroy $stripe
         if {$sy1 < $y1 - $gap} {
-            odb::dbSBox_create $swire $m9 $sx1 $sy1 $sx2 [expr {$y1 - $gap}] $type
+            odb::dbSBox_create $other_swire $m9 $sx1 $sy1 $sx2 [expr {$y1 - $gap}] $type
         }
         if {$sy2 > $y2 + $gap} {
-            odb::dbSBox_create $swire $m9 $sx1 [expr {$y2 + $gap}] $sx2 $sy2 $type
+            odb::dbSBox_create $other_swire $m9 $sx1 [expr {$y2 + $gap}] $sx2 $sy2 $type
         }
-    }
 
-    # Lay the landing square
-    lassign [supply_shapes $net] stripes vias
-    set swire [lindex [$net getSWires] 0]
-    odb::dbSBox_create $swire $m9 $x1 $y1 $x2 $y2 STRIPE
+        # Redraw the segment under the pad on the bump's net
+        odb::dbSBox_create $swire $m9 $sx1 $y1 $sx2 $y2 STRIPE
+        lappend strips [list $sx1 $sx2]
+        incr redrawn
 
-    # Join it to every M8 strap of its own net that it crosses
-    set via [[lindex $vias 0] getBlockVia]
-    set via_width [expr {[[lindex $vias 0] xMax] - [[lindex $vias 0] xMin]}]
-    set step [expr {$via_width + round(0.4 * $dbu)}]
-    foreach stripe $stripes {
-        if {[[$stripe getTechLayer] getName] != "M8" || ![overlaps $stripe $x1 $y1 $x2 $y2]} {
-            continue
-        }
-        set via_y [expr {([$stripe yMin] + [$stripe yMax]) / 2}]
-        for {set via_x [expr {$x1 + $via_width / 2}]} {$via_x + $via_width / 2 <= $x2} {incr via_x $step} {
-            set taken 0
-            foreach existing $vias {
-                if {[overlaps $existing [expr {$via_x - $step / 2}] [$stripe yMin] [expr {$via_x + $step / 2}] [$stripe yMax]]} {
-                    set taken 1
+        # Join it to the bump's M8 straps under the pad with the grid's own via
+        foreach m8 $own_m8 {
+            if {[$m8 yMin] < $y1 || [$m8 yMax] > $y2 || [$m8 xMax] < $sx2 || [$m8 xMin] > $sx1} {
+                continue
+            }
+            set template ""
+            foreach via $own_vias {
+                if {[$via yMin] >= [$m8 yMin] && [$via yMax] <= [$m8 yMax]} {
+                    set template $via
                     break
                 }
             }
-            if {!$taken} {
-                odb::dbSBox_create $swire $via $via_x $via_y STRIPE
+            if {$template == ""} {
+                utl::error FLW 721 "no via from M8 to M9 of $net_name on the M8 strap at y [expr {[$m8 yMin] / double($dbu)}]"
             }
+            set via_y [expr {([$template yMin] + [$template yMax]) / 2}]
+            odb::dbSBox_create $swire [$template getBlockVia] [expr {($sx1 + $sx2) / 2}] $via_y STRIPE
         }
     }
+    if {[llength $strips] == 0} {
+        utl::error FLW 722 "no M9 strap under the $net_name bump at ($x, $y)"
+    }
 
-    # Make the landing the net's pin
+    # Make the straps under the pad the net's pin
     set bterm [$block findBTerm $net_name]
     if {$bterm == "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
@@ -160,10 +144,13 @@ foreach {net_name x y} [bump_sites $die_width $die_height] {
         $bterm setSpecial
     }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 $pad_x1 $pad_y1 $pad_x2 $pad_y2
+    foreach strip $strips {
+        lassign $strip sx1 sx2
+        odb::dbBox_create $pin $m9 $sx1 $y1 $sx2 $y2
+    }
     $pin setPlacementStatus FIRM
     incr landed
-    puts [format "bumps: %s landed at (%.1f, %.1f) on M9 from (%.2f, %.2f) to (%.2f, %.2f)" $net_name $x $y \
-        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    puts [format "bumps: %s at (%.1f, %.1f) lands on %d M9 straps from y %.2f to %.2f" $net_name $x $y \
+        [llength $strips] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
-puts "bumps: $landed landing squares of $pad_size um"
+puts "bumps: $landed bumps landed, $redrawn strap segments redrawn on the bump's net"

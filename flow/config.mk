@@ -24,8 +24,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LCE_MACRO_LIB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # Floorplan
-export DIE_AREA = 0 0 200 100
-export CORE_AREA = 1.08 1.08 198.92 98.92
+export DIE_AREA = 0 0 197.64 98.82
+export CORE_AREA = 1.08 1.08 196.56 97.74
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

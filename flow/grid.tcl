@@ -8,8 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid from the rails up to the bump layer
 # M5 and M7 straps take about an eighth of their tracks. M8 and M9 carry no
-# signals, so their VDD and VSS straps alternate every 3 um, 1.6 um wide,
-# with more than the 1 um that wide metal needs between them
+# signals, so their VDD and VSS straps alternate at a fine pitch, with the
+# 1 um that wide metal needs between them. M9 straps are centred every
+# 2.5 um from the die origin, so that one passes through each bump site
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +18,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.42
 
 # Join the layers
 # Cut pitches on V6 and V8 keep the via arrays within the deck's spacing

@@ -3,8 +3,8 @@
 
 # North buses take a quarter of the edge each, west to east, and their pins
 # alternate between M5 and M7 so that each layer sees every second pin
-set die_width 200.0
-set die_height 100.0
+source [file join [file dirname [info script]] die_size.tcl]
+lassign [die_size [file join [file dirname [info script]] config.mk]] die_width die_height
 set north_pitch 0.32
 set south_pitch 1.0
 set south_first 49.0

@@ -7,8 +7,8 @@ set config_file signoff/lce.toml
 if {[llength $argv] > 0} {
     set config_file [lindex $argv 0]
 }
-set die_width 200.0
-set die_height 100.0
+source [file join [file dirname [info script]] die_size.tcl]
+lassign [die_size [file join [file dirname [info script]] config.mk]] die_width die_height
 
 # List each net's bumps as feed points on M9
 set lines {}
