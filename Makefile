@@ -6,6 +6,7 @@ export FLOW_HOME
 include tools/tools.mk
 include tools/synth.mk
 include tools/fourstate.mk
+include tools/scan.mk
 include tests/bench.mk
 
 .DEFAULT_GOAL := ci
@@ -33,10 +34,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(PNR_MAKE_ARGS)
 
 .PHONY: floorplan place place-netlist cts route final early check-floorplan check-floorplan-fails picture pins \
-	power-sources clean-flow ci bench
+	power-sources clean-flow ci bench scan-shift-placed signoff signoff-scripts
 
 # Checks of every landing
-CI_STEPS = bench bench-depth8 reset-check place check-floorplan check-floorplan-fails place-equivalence early
+CI_STEPS = bench bench-depth8 reset-check place check-floorplan check-floorplan-fails place-equivalence \
+	scan-shift-placed views-check-fails cell-mix-fails freeze-utilization early
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -45,9 +47,9 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Specification lock, design description, bench and mutants
+# Specification lock, design description, bench, coverage and mutants
 bench:
-	signoff run signoff/lce.toml --only lock,design,bench,mutants --out build/so-bench
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants --out build/so-bench
 
 place-equivalence: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
@@ -80,6 +82,12 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb scripts/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_V=$@ $(PNR_EXE) -exit -no_splash scripts/write_netlist.tcl
 
 place-netlist: $(PLACED_NETLIST)
+
+# Shift through the chains of the placed netlist, where they are first
+# stitched, and see the check fail on an open chain
+scan-shift-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift scan-shift-fails SCAN_ODB=$(FLOW_RESULTS)/3_place.odb SCAN_NETLIST=$(PLACED_NETLIST) \
+		SCAN_DIR=build/scan-shift-placed
 
 # Clock tree, macro clocks and timing repair
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_reports.tcl
@@ -142,3 +150,29 @@ pins:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Whole sign-off of the routed design, then the checks that the sign-off
+# command leaves to the project; every step runs even when one before fails
+SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views
+
+signoff: final
+	@failed=""; \
+	signoff run signoff/lce.toml || failed="$$failed sign-off"; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and $(words $(SIGNOFF_SCRIPTS)) project checks ran; see the verdict above"
+
+# The project's own checks alone, on the layout as built
+signoff-scripts:
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff-scripts: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: $(words $(SIGNOFF_SCRIPTS)) passed, 0 failed"
+
+include scripts/views.mk

@@ -44,6 +44,7 @@ if {[llength $argv] > 0} {
     set output_file [lindex $argv 0]
 }
 set channel [open $output_file w]
+puts $channel "# Written by flow/pin_order.tcl (make pins) from the die size in flow/config.mk"
 puts $channel "# pin edge layer x_um y_um"
 
 # Centre each group on its quarter of the north edge

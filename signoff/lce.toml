@@ -51,9 +51,9 @@ reason = "synthesis simplified the next state of the matcher's candidate-mask an
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_regs.*"]
+from = ["u_ring_node.*", "u_regs.*"]
 to = ["scan_out"]
-reason = "the ring registers end chain 7, the last of them in u_regs, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
+reason = "the rclk registers of the ring node and the register block end chain 7, in the order that stitching by location gives, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
 
 # Resets
 [[crossing]]
@@ -82,7 +82,7 @@ scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
 
-# Bumps, one feed point each on M9
+# Bumps, one feed point each on M9, written by flow/power_sources.tcl (make power-sources)
 [power]
 sources.VDD = [["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 75.0, 75.0], ["M9", 175.0, 75.0]]
 sources.VSS = [["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 25.0, 75.0], ["M9", 125.0, 75.0]]
