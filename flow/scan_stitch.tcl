@@ -141,7 +141,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [serpentine [lrange $by_x $first [expr {$first + $size - 1}]] $columns_per_chain]
     incr first $size
 }
-set rclk_order [serpentine $rclk_flops 2]
+
+# Put the ring node's registers last, so that chain 7 always ends in the
+# ring node, which is where the crossing list expects scan_out[7] to start
+set node_flops {}
+set register_flops {}
+foreach flop $rclk_flops {
+    if {[string match {u_ring_node.*} [$flop getName]]} {
+        lappend node_flops $flop
+    } else {
+        lappend register_flops $flop
+    }
+}
+if {[llength $node_flops] == 0} {
+    utl::error FLW 734 "no rclk scan flop of u_ring_node to end chain 7"
+}
+set rclk_order [concat [serpentine $register_flops 2] [serpentine $node_flops 2]]
 
 # End no chain on the first stage of a synchronizer, whose output would
 # then leave the lane unsettled

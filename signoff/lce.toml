@@ -51,9 +51,9 @@ reason = "synthesis simplified the next state of the matcher's candidate-mask an
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_ring_node.*", "u_regs.*"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
-reason = "the rclk registers of the ring node and the register block end chain 7, in the order that stitching by location gives, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
+reason = "the rclk registers end chain 7, the ring node's last, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
 
 # Resets
 [[crossing]]
@@ -82,7 +82,7 @@ scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
 
-# Bumps, one feed point each on M9, written by flow/power_sources.tcl (make power-sources)
+# Bumps, a feed point on each M9 strap under the pad, written by flow/power_sources.tcl (make power-sources)
 [power]
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 75.0, 75.0], ["M9", 175.0, 75.0]]
-sources.VSS = [["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 25.0, 75.0], ["M9", 125.0, 75.0]]
+sources.VDD = [["M9", 17.5, 25.0], ["M9", 20.0, 25.0], ["M9", 22.5, 25.0], ["M9", 25.0, 25.0], ["M9", 27.5, 25.0], ["M9", 30.0, 25.0], ["M9", 32.5, 25.0], ["M9", 117.5, 25.0], ["M9", 120.0, 25.0], ["M9", 122.5, 25.0], ["M9", 125.0, 25.0], ["M9", 127.5, 25.0], ["M9", 130.0, 25.0], ["M9", 132.5, 25.0], ["M9", 67.5, 75.0], ["M9", 70.0, 75.0], ["M9", 72.5, 75.0], ["M9", 75.0, 75.0], ["M9", 77.5, 75.0], ["M9", 80.0, 75.0], ["M9", 82.5, 75.0], ["M9", 167.5, 75.0], ["M9", 170.0, 75.0], ["M9", 172.5, 75.0], ["M9", 175.0, 75.0], ["M9", 177.5, 75.0], ["M9", 180.0, 75.0], ["M9", 182.5, 75.0]]
+sources.VSS = [["M9", 67.5, 25.0], ["M9", 70.0, 25.0], ["M9", 72.5, 25.0], ["M9", 75.0, 25.0], ["M9", 77.5, 25.0], ["M9", 80.0, 25.0], ["M9", 82.5, 25.0], ["M9", 167.5, 25.0], ["M9", 170.0, 25.0], ["M9", 172.5, 25.0], ["M9", 175.0, 25.0], ["M9", 177.5, 25.0], ["M9", 180.0, 25.0], ["M9", 182.5, 25.0], ["M9", 17.5, 75.0], ["M9", 20.0, 75.0], ["M9", 22.5, 75.0], ["M9", 25.0, 75.0], ["M9", 27.5, 75.0], ["M9", 30.0, 75.0], ["M9", 32.5, 75.0], ["M9", 117.5, 75.0], ["M9", 120.0, 75.0], ["M9", 122.5, 75.0], ["M9", 125.0, 75.0], ["M9", 127.5, 75.0], ["M9", 130.0, 75.0], ["M9", 132.5, 75.0]]
