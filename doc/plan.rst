@@ -323,11 +323,11 @@ gives four of each.
    VSS     (75, 25), (175, 25), (25, 75), (125, 75)
    ======  =====================================================
 
-Each bump is modelled as one feed point on M9 at its site. The peak load is both directions at full rate on lines that
-barely shrink, which gives the longest codes and uses every SRAM port each cycle. Each macro is taken as 3 mW. The
-kit's macro Liberty carries placeholder power, so the flow and sign-off read a run-time copy of it with its power groups
-removed and its timing untouched, and sign-off adds the 3 mW per macro. The estimated peak is about 60 mW, 24 mW of it
-in the macros, or about 3 W/mm\ :sup:`2`.
+Each bump is modelled as seven feed points on M9, one on each strap under its pad at the height of its site. The peak
+load is both directions at full rate on lines that barely shrink, which gives the longest codes and uses every SRAM port
+each cycle. Each macro is taken as 3 mW. The kit's macro Liberty carries placeholder power, so the flow and sign-off
+read a run-time copy of it with its power groups removed and its timing untouched, and sign-off adds the 3 mW per macro.
+The estimated peak is about 60 mW, 24 mW of it in the macros, or about 3 W/mm\ :sup:`2`.
 
 The limit is a static drop of 3% per rail at 1.25 times the peak workload's power. Static drop is linear in the load
 current, so that is 2.4% (16.8 mV of 0.7 V) at the workload's own power, which is what sign-off measures. The grid has

@@ -10,13 +10,22 @@ if {[llength $argv] > 0} {
 source [file join [file dirname [info script]] die_size.tcl]
 lassign [die_size [file join [file dirname [info script]] config.mk]] die_width die_height
 
+# A bump's pad reaches every M9 strap under it, so each bump feeds one point
+# on each of the seven straps that the landing gives it, at the site's height
+# The straps are centred every 2.5 um, one of them on the site
+set strap_pitch 2.5
+set straps_a_side 3
+
 # List each net's bumps as feed points on M9
 set lines {}
 foreach net {VDD VSS} {
     set points {}
     foreach {site_net x y} [bump_sites $die_width $die_height] {
-        if {$site_net == $net} {
-            lappend points [format {["M9", %.1f, %.1f]} $x $y]
+        if {$site_net != $net} {
+            continue
+        }
+        for {set strap -$straps_a_side} {$strap <= $straps_a_side} {incr strap} {
+            lappend points [format {["M9", %.1f, %.1f]} [expr {$x + $strap * $strap_pitch}] $y]
         }
     }
     lappend lines "sources.$net = \[[join $points {, }]\]"
