@@ -44,6 +44,7 @@
       "+test=ring",
       "+test=bist_traffic",
       "+test=march",
+      "+test=march_fault +ram_fault=37",
       "+test=backpressure"
     ]
   },

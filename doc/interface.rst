@@ -135,7 +135,8 @@ Registers
    ======  ======================
 
 Busy is high from the write that requests a run until the run has finished. Done is high once a run has finished since
-the last reset of either domain, and fail and the fail mask are valid while done is high. A request made while busy is
+the last reset of either domain, and fail and the fail mask are valid while done is high. While done is low, fail and
+the fail mask read 0, and every read returns busy, done, fail and the mask from one moment. A request made while busy is
 ignored.
 
 The ``mclk`` side works from a copy of CTRL that the request/acknowledge loop refreshes every few ``rclk`` cycles. A

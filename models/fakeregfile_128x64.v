@@ -14,6 +14,16 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
 
+  // Optional stuck-at-1 cell for memory-test runs: +ram_fault=WORD holds bit
+  // 0 of that word high in every copy, so that March C- must fail
+  integer fault_word = -1;
+
+  initial begin
+    if (!$value$plusargs("ram_fault=%d", fault_word)) begin
+      fault_word = -1;
+    end
+  end
+
   // Write masked bits
   always @(posedge wclk) begin
     if (wen_in) begin
@@ -24,7 +34,7 @@ module fakeregfile_128x64 (
   // Read and hold
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= memory[raddr_in] | {63'd0, fault_word == raddr_in};
     end
   end
 

@@ -1828,6 +1828,48 @@ module lce_tb;
     end
   endtask
 
+  // March C- over macros that each hold a stuck-at-1 bit (+ram_fault)
+  // The run starts once a line held by a stalled output has drained, so
+  // each attempt ends at a new phase of the register copy loop, and the
+  // status is read back to back: fail must come together with done
+  task automatic run_march_fault();
+    logic [15:0] status;
+    int attempt;
+    int poll;
+
+    for (attempt = 0; attempt < 12; attempt++) begin
+      pulse_mclk_reset(5);
+      wait_ready(2000);
+      repeat (24) @(posedge rclk);
+      expect_register(ADDRESS_BIST, 16'h0000, "BIST after mclk reset");
+      feed_traffic(1);
+      stall_until = cycle + 60 + 5 * attempt;
+      ring_write(ADDRESS_BIST, 16'h0001);
+      status = 16'h0001;
+      for (poll = 0; poll < 400 && !status[1]; poll++) begin
+        ring_read(ADDRESS_BIST, status);
+        checks++;
+        if (!status[1] && status[15:2] != 14'd0) begin
+          fail($sformatf("BIST status %h shows a fail before done", status));
+        end
+      end
+      $display("March C- with a stuck bit, run %0d: status %h after %0d reads", attempt, status, poll);
+      stall_until = 0;
+      checks++;
+      if (status != 16'hff06) begin
+        fail($sformatf("March C- over faulty macros gave status %h, not ff06", status));
+      end
+    end
+
+    // Fail and the mask hold until a reset
+    repeat (40) @(posedge rclk);
+    expect_register(ADDRESS_BIST, 16'hff06, "BIST after a failed run");
+    pulse_mclk_reset(5);
+    wait_ready(2000);
+    repeat (24) @(posedge rclk);
+    expect_register(ADDRESS_BIST, 16'h0000, "BIST after mclk reset");
+  endtask
+
   task automatic run_march();
     logic [15:0] status;
     int wait_start;
@@ -1998,6 +2040,7 @@ module lce_tb;
       "ring": run_ring();
       "bist_traffic": run_bist_traffic();
       "march": run_march();
+      "march_fault": run_march_fault();
       "backpressure": run_backpressure();
       default: fail({"unknown test ", test_name});
     endcase
