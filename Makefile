@@ -154,10 +154,11 @@ clean-flow:
 # Whole sign-off of the routed design, then the checks that the sign-off
 # command leaves to the project; every step runs even when one before fails
 SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views
+SIGNOFF_ARGS ?=
 
 signoff: final
 	@failed=""; \
-	signoff run signoff/lce.toml || failed="$$failed sign-off"; \
+	signoff run signoff/lce.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
