@@ -200,6 +200,6 @@ Scan
 ----
 
 In scan shift ``scan_en`` is high and both clocks run at 10 ns. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. Chains invert, since the scan flip-flops have only an inverted output, and the ring's registers end
-chain 7 behind a lockup latch. ``scan_en`` also holds every clock gate open. In functional mode ``scan_en`` is low and
-``scan_out`` carries no function.
+``scan_out[i]``. The scan flip-flops have only an inverted output, so a chain inverts where it has an odd number of
+inverting stages, which the layout decides. The ring's registers end chain 7 behind a lockup latch. ``scan_en`` also
+holds every clock gate open. In functional mode ``scan_en`` is low and ``scan_out`` carries no function.

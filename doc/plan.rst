@@ -276,7 +276,8 @@ The planned size is 50,000 standard cells. At about 0.14 um\ :sup:`2` a cell tha
 macros add 8 x 8.36 um x 33.6 um = 2,247 um\ :sup:`2`. At 48% utilization the core needs about 19,300 um\ :sup:`2`,
 which set the trial outline at 200 um by 100 um.
 
-The outline was fixed at RTL freeze from the synthesized netlist, as the table shows. The die is 197.64 um by 98.82 um,
+The RTL is frozen, and from freeze on an RTL change needs a reason from a report, a review or a failing test. The
+outline was fixed at freeze from the synthesized netlist, as the table shows. The die is 197.64 um by 98.82 um,
 twice as wide as tall, and the core lies 1.08 um (four rows) inside it on every side, so that it spans a whole number
 of rows and placement sites. Scan flip-flops, the clock tree and timing repair come after synthesis and raise the
 utilization of the routed design by about six points.

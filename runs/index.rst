@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Setup and hold are at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and ideal clocks until the clock tree exists. Area is standard-cell area from synthesis, and
-utilization is cells, taps and macros over the core.
+Each run that decided something has a record beside this table. Setup is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and ideal clocks until the clock tree exists, and hold is at the slow corner unless the row names
+another. Area is standard-cell area, from synthesis where the stage is synthesis or placement and of the final layout
+as sign-off measures it where sign-off ran on a layout. Utilization is cells, taps and macros over the core. The
+records of runs ``r08-freeze-outline`` and ``r09-signoff-pass`` give every corner of both modes.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -96,3 +98,25 @@ utilization is cells, taps and macros over the core.
      - +9.0 (FF)
      - 0
      - 8 (M9.W.5)
+   * - ``r08-freeze-outline``
+     - ``b8b9f30``
+     - sign-off
+     - 54,073 (placed)
+     - 7,951
+     - 54.5%
+     - +75.1
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+   * - ``r09-signoff-pass``
+     - ``44c6cb8``
+     - sign-off, PASS
+     - 54,090 (placed)
+     - 7,952
+     - 54.6%
+     - +65.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0

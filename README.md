@@ -6,44 +6,62 @@ compressed read lines on their way back to the host, at one line every four cycl
 built in ASAP7 at 800 MHz as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros,
 with a power grid fed from flip-chip bumps.
 
-![Placed lane, run r04-reset-check](doc/layout.png)
+![Placed lane, run r09-signoff-pass](doc/layout.png)
 
-*Placed design of run `r04-reset-check`: the four macro pairs under their buses on the north edge, the ring, scan, clock and
-reset pins on the south edge.*
+*Placed design of run `r09-signoff-pass`: the four macro pairs under their buses on the north edge, the eight bump
+landings as groups of M9 straps, and the ring, scan, clock and reset pins on the south edge.*
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and
-the trial netlist meets 1.25 ns after placement. The clock tree, routing and GDS (run `r06-route-fix`) reach a layout
-with no router violation, and the whole sign-off on it (run `r07-signoff-first`) ends SIGNOFF OPEN: 27 checks pass, and
-the one open item, in `signoff/pending`, is DRC's M9 maximum width at the eight bump landings.
+The design is signed off: `make signoff` on commit `44c6cb8` (run `r09-signoff-pass`) rebuilt the layout and gave
+SIGNOFF PASS with 28 checks passed and none open, and the project's own checks (four-state reset, scan shift through
+every chain, floorplan, SLVT share, utilization at RTL freeze and the hand-off views) all passed. `signoff/pending` is
+empty. Every figure below comes from that run and that commit unless its row names another run.
 
-The layout figures come from the scripts of commit `bbc1f5b`, and the sign-off figures from that layout judged with the
-sign-off configuration of commit `d551eca`. Each row names its run, recorded in `runs/`. Run `r04-reset-check`
-has the same RTL and placement scripts as `bbc1f5b` but for the scan-enable net names and the bump landings.
+The RTL is frozen. The outline, 197.64 um by 98.82 um, gives 48.0% utilization of cells, taps and macros over the core
+for the synthesized netlist, and the eight bump sites of the 50 um grid lie inside it (the plan's floorplan and power
+sections). From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+
+Still open, and not part of the sign-off verdict: the DRC deck ran on 40 of the die's 200 windows that the command
+draws, and the macros' power and layout are the specification's 3 mW and their LEF, so power and IR drop are estimates.
+Three mutants survive in logic that no port can show; run `r03-bench` gives the reasons.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 1.25 ns | no negative slack | WNS +108.3 ps, TNS 0 after placement, ideal clocks | `r04-reset-check` |
-| Setup and hold, routed, sign-off's timing | no negative slack in either mode at any corner | setup +78.8 ps at SS, hold +9.0 ps at FF | `r06-route-fix` |
-| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
-| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r03-bench` |
-| Read latency without contention | 12 cycles at most | 10 | `r03-bench` |
-| Standard cells | about 50,000 (ceiling 100,000) | 48,449 at dictionary depth 16 (46,754 at depth 8) | `r04-reset-check`, `r01-synth` |
-| SLVT share | 25% of cells at most | 5.2% | `r04-reset-check` |
-| Outline and utilization | twice as wide as tall, 48% at RTL freeze | 200 x 100 um, 52.2% | `r04-reset-check` |
-| Static IR drop | 3% at 1.25 times peak (2.4% at the workload's power) | 1.42% at 47.1 mW (24.6 mW in the macros) | `r07-signoff-first` |
-| Scan | eight chains | eight, 1,231 to 1,232 flip-flops | `r02-place` |
-| Signal layers, routing | M1 to M7, no violation | routed on M2 to M7, 0 router violations | `r06-route-fix` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 28 of 30 and 18 of 20 | `r03-bench`, `r04-reset-check` |
-| Four-state reset check | no unknown output after reset | 3 runs pass | `r04-reset-check` |
-| DRC | no marker beyond a stock block's | 8 markers of M9.W.5 (maximum width) at the bump landings | `r07-signoff-first` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, DRC open | `r07-signoff-first` |
+| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +65.5 ps at SS in functional mode, TNS 0 everywhere | `r09-signoff-pass` |
+| Hold, routed | no negative slack in either mode at any corner | +5.5 ps at FF (scan shift), +8.1 ps at FF (functional) | `r09-signoff-pass` |
+| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r09-signoff-pass` |
+| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | `r09-signoff-pass` |
+| Read latency without contention | 12 cycles at most | 10 | `r09-signoff-pass` |
+| Standard cells | about 50,000 (ceiling 100,000) | 48,441 synthesized, 54,090 placed with scan, tree and repair | `r09-signoff-pass` |
+| SLVT share | 25% of cells at most | 4.1% | `r09-signoff-pass` |
+| Outline and utilization | twice as wide as tall, 48% at RTL freeze | 197.64 x 98.82 um, 48.0% at freeze, 54.6% routed | `r09-signoff-pass` |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.81%, VSS 1.31% at 47.2 mW (24.6 mW in the macros, estimate) | `r09-signoff-pass` |
+| Scan | eight chains | eight, 1,230 to 1,231 flip-flops, each shifts in the final netlist | `r09-signoff-pass` |
+| Signal layers, routing | M1 to M7, no violation | M2 to M7, no overflow, 0 router violations, 0 opens and shorts | `r09-signoff-pass` |
+| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | `r09-signoff-pass` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 28 of 30 and 19 of 20 | `r09-signoff-pass` |
+| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | `r09-signoff-pass` |
+| Four-state reset check | no unknown output after reset | 3 runs pass | `r09-signoff-pass` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `r09-signoff-pass` |
 
-Open items: the bump landings must be rebuilt from M9 straps of at most 2 um; the outline must be sized for 48% at RTL
-freeze; the hand-off views, `make signoff` and the scan shift simulation are still to come.
-Four mutants survive the bench because no port can show them; they are listed with their reasons in the bench's
-record.
+| Mode | Corner | WNS (ps) | TNS (ps) | Hold (ps) |
+|---|---|---|---|---|
+| functional | SS, 0.63 V, 100 C | +65.5 | 0 | +24.5 |
+| functional | TT | +275.4 | 0 | +13.3 |
+| functional | FF, 0.77 V, 0 C | +351.0 | 0 | +8.1 |
+| scan shift | SS | +4,778.5 | 0 | +19.2 |
+| scan shift | TT | +4,843.3 | 0 | +9.3 |
+| scan shift | FF | +4,877.5 | 0 | +5.5 |
+
+| Layout figure | Value |
+|---|---|
+| Cell area | 7,951.9 um2 of standard cells, 2,247.2 um2 of macros |
+| Global route | 0 edges short of tracks |
+| Router violations | 0 |
+| Power on the workload | 47.16 mW (macros 24.63, clock 4.37) |
+| IR drop | VDD 1.81% (12.6 mV), VSS 1.31% (9.2 mV) |
+| Clock skew | 25.1 ps |
 
 ## Building
 
@@ -53,13 +71,18 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: specification lock, design description and bench, placement, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make bench` | `signoff run signoff/lce.toml --only lock,design,bench` |
+| `make ci` | the test command: specification lock, design description, bench, coverage and mutants, placement, floorplan check, equivalence of the placed netlist, scan shift on the placed netlist, utilization at freeze, early sign-off, and the failing cases of the project's checks |
+| `make signoff` | layout to GDS, `signoff run signoff/lce.toml` in full, then the project's own checks |
+| `make bench` | `signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | netlist in `build/synth/lce.v` with cells by unit |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make final` | each stage from the database of the stage before |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC and pin order |
+| `make scan-shift` | traces the chains in the final layout and shifts through each in the final netlist |
+| `make cell-mix`, `make freeze-utilization` | SLVT share and utilization of the final layout, and utilization at RTL freeze |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make reset-check` | four-state simulation of three bench runs, with no unknown output after reset |
 | `make early` | `signoff run --early` on the placed design |
 | `make picture` | `doc/layout.png` |
 
-The lane plan (the specification), the interface specification and the design review are in `doc/`, and the run
-table and the records of the runs in `runs/`.
+The lane plan (the specification), the interface specification, the integration notes and the design review are in
+`doc/`, and the run table and the records of the runs in `runs/`.
