@@ -153,7 +153,7 @@ clean-flow:
 
 # Whole sign-off of the routed design, then the checks that the sign-off
 # command leaves to the project; every step runs even when one before fails
-SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views
+SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir
 SIGNOFF_ARGS ?=
 
 signoff: final

@@ -39,6 +39,9 @@ Views
    * - ``pins.txt``
      - ``make view-pins``
      - pin order: name, edge, layer and position of every signal pin
+   * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
+     - ``make view-ir``
+     - static IR drop of each supply net from the last ``make signoff``, which runs this target itself
 
 Each Liberty model is written in a session that has only its own corner's libraries and parasitics loaded, so that the
 fast model carries the fast clock-to-output. The constraints read for it leave out ``set_driving_cell``, which would
@@ -57,7 +60,8 @@ section gives the reasons.
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so nothing at the top may route over it. Supply enters
 only through the bumps. Each bump lands on the seven M9 straps under its 16 um pad, which the abstract shows as the
-net's pin shapes, at the sites in the plan's bump table.
+net's pin shapes, at the sites in the plan's bump table. The grid is specified in the plan's power section, with its
+straps by layer, and built by ``flow/grid.tcl`` and ``flow/bumps.tcl``.
 
 Timing model
 ------------

@@ -129,3 +129,17 @@ cell-mix-fails:
 		echo "cell-mix-fails: the check passed a utilization far from 48%"; exit 1; fi
 	@grep "FAIL utilization at RTL freeze" $(CELL_MIX_DIR)/fails_freeze.log
 	@echo "cell-mix-fails: both checks reject the bad inputs, as they should"
+
+# IR drop reports of the last whole sign-off run, one for each supply net
+SIGNOFF_IR_DIR = build/signoff/lce/ir
+
+.PHONY: view-ir
+
+view-ir:
+	@mkdir -p $(VIEWS_DIR)
+	@for net in VDD VSS; do \
+		grep -q "Percentage drop" $(SIGNOFF_IR_DIR)/$$net.log 2>/dev/null || \
+			{ echo "view-ir: no IR report for $$net in $(SIGNOFF_IR_DIR); run make signoff first"; exit 1; }; \
+		cp $(SIGNOFF_IR_DIR)/$$net.log $(VIEWS_DIR)/ir_$$net.rpt; \
+		echo "view-ir: $$net $$(grep 'Percentage drop' $(VIEWS_DIR)/ir_$$net.rpt)"; \
+	done

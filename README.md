@@ -76,7 +76,7 @@ the tools named in `tools/README.rst`, which also says which tool runs each step
 | `make bench` | `signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | netlist in `build/synth/lce.v` with cells by unit |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make final` | each stage from the database of the stage before |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC and pin order |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC and pin order; `make signoff` adds the IR reports |
 | `make scan-shift` | traces the chains in the final layout and shifts through each in the final netlist |
 | `make cell-mix`, `make freeze-utilization` | SLVT share and utilization of the final layout, and utilization at RTL freeze |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
