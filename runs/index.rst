@@ -120,3 +120,14 @@ records of runs ``r08-freeze-outline`` and ``r09-signoff-pass`` give every corne
      - +5.5 (FF)
      - 0
      - 0
+   * - ``r10-clean-rebuild``
+     - ``aa63c61``
+     - sign-off, PASS, clean clone
+     - 54,090 (placed)
+     - 7,952
+     - 54.6%
+     - +65.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0

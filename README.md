@@ -22,9 +22,13 @@ The RTL is frozen. The outline, 197.64 um by 98.82 um, gives 48.0% utilization o
 for the synthesized netlist, and the eight bump sites of the 50 um grid lie inside it (the plan's floorplan and power
 sections). From here on an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
 
-Still open, and not part of the sign-off verdict: the DRC deck ran on 40 of the die's 200 windows that the command
-draws, and the macros' power and layout are the specification's 3 mW and their LEF, so power and IR drop are estimates.
-Three mutants survive in logic that no port can show; run `r03-bench` gives the reasons.
+The same target on a fresh clone of commit `aa63c61` (run `r10-clean-rebuild`) rebuilt the layout and passed again,
+with every recorded figure equal to those of `runs/signoff.csv`.
+
+Left unchecked by the verdict: DRC runs the deck on 40 of the die's 200 windows in each run; the default draw and the
+draws of seeds 2, 3 and 4 on the signed-off layout found no marker in a judged rule. The macros' power and layout are
+the specification's 3 mW and their LEF, so power and IR drop are estimates. Three mutants survive in logic that no port
+can show; run `r03-bench` gives the reasons.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
