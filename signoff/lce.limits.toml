@@ -17,6 +17,10 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+# Flip-chip bumps on a 50 um grid from 25 um in at the lower left, VDD and
+# VSS alternating; each is fed on the seven M9 straps under its 16 um pad
+sources.VDD = [["M9", 17.5, 25.0], ["M9", 20.0, 25.0], ["M9", 22.5, 25.0], ["M9", 25.0, 25.0], ["M9", 27.5, 25.0], ["M9", 30.0, 25.0], ["M9", 32.5, 25.0], ["M9", 117.5, 25.0], ["M9", 120.0, 25.0], ["M9", 122.5, 25.0], ["M9", 125.0, 25.0], ["M9", 127.5, 25.0], ["M9", 130.0, 25.0], ["M9", 132.5, 25.0], ["M9", 67.5, 75.0], ["M9", 70.0, 75.0], ["M9", 72.5, 75.0], ["M9", 75.0, 75.0], ["M9", 77.5, 75.0], ["M9", 80.0, 75.0], ["M9", 82.5, 75.0], ["M9", 167.5, 75.0], ["M9", 170.0, 75.0], ["M9", 172.5, 75.0], ["M9", 175.0, 75.0], ["M9", 177.5, 75.0], ["M9", 180.0, 75.0], ["M9", 182.5, 75.0]]
+sources.VSS = [["M9", 67.5, 25.0], ["M9", 70.0, 25.0], ["M9", 72.5, 25.0], ["M9", 75.0, 25.0], ["M9", 77.5, 25.0], ["M9", 80.0, 25.0], ["M9", 82.5, 25.0], ["M9", 167.5, 25.0], ["M9", 170.0, 25.0], ["M9", 172.5, 25.0], ["M9", 175.0, 25.0], ["M9", 177.5, 25.0], ["M9", 180.0, 25.0], ["M9", 182.5, 25.0], ["M9", 17.5, 75.0], ["M9", 20.0, 75.0], ["M9", 22.5, 75.0], ["M9", 25.0, 75.0], ["M9", 27.5, 75.0], ["M9", 30.0, 75.0], ["M9", 32.5, 75.0], ["M9", 117.5, 75.0], ["M9", 120.0, 75.0], ["M9", 122.5, 75.0], ["M9", 125.0, 75.0], ["M9", 127.5, 75.0], ["M9", 130.0, 75.0], ["M9", 132.5, 75.0]]
 
 # Functional clocks
 [[timing.clock]]
@@ -94,3 +98,10 @@ max = 4.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 197.64 um by 98.82 um, twice as wide as tall, which
+# gives 48% utilization of cells, taps and macros over the core
+[[goal]]
+figure = "die_area_um2"
+min = 19500
+max = 19531
