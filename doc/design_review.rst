@@ -34,8 +34,8 @@ value.
    * - 4
      - An error found after the first beat has left makes a per-line poison flag wrong on that beat, and a stale entry from the previous line was returned.
      - medium
-     - ``hr_poison`` is valid on the last beat and on every beat from the first failin group. Three errors are defined: reserved prefix, index not below the valid entries, codes past the stated beats.
-     - g  ``errors`` (each error in the first and in the last group)
+     - ``hr_poison`` is valid on the last beat and on every beat from the first failing group. Three errors are defined: reserved prefix, index not below the valid entries, codes past the stated beats.
+     - ``errors`` (each error in the first and in the last group)
    * - 5
      - Gated registers with synchronous reset never see a reset edge at power-up, so an unknown BIST state can make ``hw_ready`` unknown.
      - medium
@@ -65,7 +65,7 @@ value.
      - The budget took an SLVT clock-to-output. RVT ``SDFHx1`` gives 91 to 118 ps at SS, and an SLVT flop at a macro leaves no hold margin.
      - low
      - Budget taken at about 100 ps and 25 RVT levels. Registers that drive the macro stay RVT.
-     - s   placed timing at SS, hold at FF, SLVT share
+     - placed timing at SS, hold at FF, SLVT share
    * - 11
      - The macro's pins lie on its 33.6 um long edge, not a short one.
      - low

@@ -162,7 +162,7 @@ The dictionary is kept as the line's earlier words rather than as a table. A wor
 the zero class and equals no earlier word of the line, because an equal earlier word was either pushed itself or left
 out for the same reason. The push decisions of a group therefore do not depend on one another, and the entry index of a
 pushed word is the count of pushed words before it. This keeps the loop from one group to the next down to a prefix
-count, and it meets both hazards named in the plan: a word that matches an entry pushed by an earlier word of its own
+count, and it meets both hazards of the matcher: a word that matches an entry pushed by an earlier word of its own
 group, and a word that matches an entry pushed by the previous group one cycle earlier.
 
 Decompressor
@@ -272,7 +272,7 @@ lines that barely shrink and on raw lines.
 Size and floorplan
 ------------------
 
-The planned size is 50,000 standard cells. At about 0.14 um\ :sup:`2` a cell that is 7,000 um\ :sup:`2`, and the eight
+The planned size is 50,000 standard cells. At about 0.14 um\ :sup:`2` a cell, that is 7,000 um\ :sup:`2`, and the eight
 macros add 8 x 8.36 um x 33.6 um = 2,247 um\ :sup:`2`. At 48% utilization the core needs about 19,300 um\ :sup:`2`,
 which set the trial outline at 200 um by 100 um.
 

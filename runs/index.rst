@@ -5,7 +5,7 @@ Each run that decided something has a record beside this table. Setup is at the 
 with 5% derates and ideal clocks until the clock tree exists, and hold is at the slow corner unless the row names
 another. Area is standard-cell area, from synthesis where the stage is synthesis or placement and of the final layout
 as sign-off measures it where sign-off ran on a layout. Utilization is cells, taps and macros over the core. The
-records of runs ``r08-freeze-outline`` and ``r09-signoff-pass`` give every corner of both modes.
+records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of both modes.
 
 .. list-table:: Run table
    :header-rows: 1
