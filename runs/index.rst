@@ -131,3 +131,14 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
      - +5.5 (FF)
      - 0
      - 0
+   * - ``r11-matcher-equivalence``
+     - ``d1a551c``
+     - rtl check without the matcher's entry
+     - 48,441 (synthesized)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none

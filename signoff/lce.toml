@@ -42,10 +42,10 @@ what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch between the last mclk flip-flop of chain 7 and the ring's rclk registers that end the chain, so that shift passes each bit once whatever the skew between the two clocks"
 
-# Synthesis simplifies the matcher's candidate masks
+# Matcher's candidate masks and indexes
 [[retimed]]
 registers = ["u_cmp_match.*"]
-reason = "synthesis simplified the next state of the matcher's candidate-mask and index registers using states that the RTL never reaches; the equivalence check proves the netlist equal to the RTL at every output, and the bench passes on the synthesized and final netlists"
+reason = "the rtl check finds 360 of the matcher's candidate-mask and index registers with a next state unlike the RTL's, while the same registers equal the synthesis reference of the RTL one by one (run r11-matcher-equivalence); they rest on the random runs, the equivalence check proves the netlist equal to the RTL at every output, and the bench passes on the synthesized and final netlists"
 
 # Chain 7 ends on a ring register
 [[crossing]]
