@@ -63,6 +63,14 @@ and ABC solved it:
      - the synthesis tool's reference of the RTL
      - 9,842
      - 0
+   * - ``build/synth/lce.v``, whole lane
+     - the lane read by Yosys with slang, with the rtl check's read options
+     - 9,843
+     - 0
+   * - the final netlist of the layout, scan flip-flops taken with ``scan_en`` low
+     - the lane read by Yosys with slang, with the rtl check's read options
+     - 9,836
+     - 0
    * - the matcher synthesized alone with the same settings
      - the synthesis tool's reference of the matcher
      - 1,364
@@ -75,10 +83,12 @@ and ABC solved it:
 The comparison was seen to fail once: with the data input of ``u_cmp_match.decide_stored_full[0][3]`` inverted in the
 netlist, exactly that register came out different. Values that the RTL leaves open were taken as 0 in both designs.
 
-So the netlist's next state of every register equals the RTL as synthesis reads it, and, for the matcher alone, as
-Yosys with slang reads it. The cause of the 360 differences that the rtl check reports in the whole lane was not
-found. They all lie in registers that the RTL declares as two-dimensional unpacked arrays and in their readers. The
-comparison scripts live in the build folder only and are not part of the project.
+So the next state of every register, in the synthesized and in the final netlist, equals the RTL both as synthesis
+reads it and as Yosys with slang reads it. A handful of bits on each side found no partner by name (four bits of
+``u_dcp_parse.position_hot`` among them) and were left out of these counts. The cause of the 360 differences that the
+rtl check reports was not found. They all lie in registers that the RTL declares as two-dimensional unpacked arrays
+and in their readers, so the pairing of such bits with the netlist's registers is the likeliest cause, but this was
+not shown. The comparison scripts live in the build folder only and are not part of the project.
 
 Result
 ------
