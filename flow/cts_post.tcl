@@ -192,6 +192,16 @@ foreach macro $macros {
 # Repair setup and hold at both corners, then legalize
 set before [llength [$block getInsts]]
 repair_timing_helper -setup_margin 10
+
+# Repair hold between the two clocks as scan shift times it
+# Shift runs mclk and rclk in phase, while the functional constraints drop
+# hold between them, so the crossings into the synchronizers would keep only
+# what the two trees happen to leave. Both modes check hold on the same edge
+unset_path_exceptions -hold -from [get_clocks mclk] -to [get_clocks rclk]
+unset_path_exceptions -hold -from [get_clocks rclk] -to [get_clocks mclk]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks mclk]
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
