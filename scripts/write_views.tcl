@@ -20,6 +20,41 @@ proc need_file {path what} {
     }
 }
 
+# Convert database units to microns
+proc microns {value} {
+    return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Take the value that occurs most often, the first of equals in dictionary order
+proc most_common {values} {
+    set counts [dict create]
+    foreach value $values {
+        dict incr counts $value
+    }
+    set best ""
+    set best_count 0
+    foreach value [lsort -dictionary [dict keys $counts]] {
+        if {[dict get $counts $value] > $best_count} {
+            set best $value
+            set best_count [dict get $counts $value]
+        }
+    }
+    return $best
+}
+
+# Read a setting of the form name = number from a TOML file
+proc toml_number {path name} {
+    need_file $path "settings"
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set pattern [format {^\s*%s\s*=\s*(\S+)} $name]
+    if {![regexp -line $pattern $text -> value] || ![string is double -strict $value]} {
+        fail "no number for $name in $path"
+    }
+    return $value
+}
+
 # Check the common inputs
 set view [setting VIEW]
 set database [setting VIEW_DB]
@@ -132,12 +167,259 @@ switch -- $view {
         read_sdc $filtered
         set_propagated_clock [all_clocks]
 
-        # Write the model
-        write_timing_model -library_name lce_$corner -cell_name lce $output
+        # Name the library after the file, so that each mode's models differ
+        write_timing_model -library_name [file rootname [file tail $output]] -cell_name lce $output
+    }
+
+    grid {
+        set supply [setting VIEW_SUPPLY]
+        set limits [setting VIEW_LIMITS]
+        if {![string is double -strict $supply] || $supply <= 0} {
+            fail "VIEW_SUPPLY is '$supply', not a voltage"
+        }
+        set ir_limit [toml_number $limits ir_drop_pct]
+        set root [file dirname [file dirname [file normalize [info script]]]]
+        source [file join $root flow bump_sites.tcl]
+
+        # Take the pad size from the landing script
+        set channel [open [file join $root flow bumps.tcl] r]
+        set landing_script [read $channel]
+        close $channel
+        if {![regexp -line {^set pad_size\s+(\S+)} $landing_script -> pad_size]} {
+            fail "no pad_size in flow/bumps.tcl"
+        }
+
+        # Read the layout
+        read_db $database
+        set block [ord::get_db_block]
+        set ::dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        set die_width [microns [$die dx]]
+        set die_height [microns [$die dy]]
+        set core [$block getCoreArea]
+        puts "write_views: grid of $database"
+
+        # Sort the supply wires into straps by layer and centre line, and the
+        # vias by the layers they join
+        # The short DRCFILL patches on M3 and M4 only carry the stacked vias
+        # from M2 to M5, so they are no straps
+        array set length {}
+        array set widths {}
+        array set span {}
+        array set direction {}
+        array set vias {}
+        foreach net_name {VDD VSS} {
+            set net [$block findNet $net_name]
+            if {$net == "NULL"} {
+                fail "no net $net_name in $database"
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        set via [$box getBlockVia]
+                        if {$via == "NULL"} {
+                            set via [$box getTechVia]
+                        }
+                        set cuts {}
+                        foreach shape [$via getBoxes] {
+                            if {[[$shape getTechLayer] getType] == "CUT"} {
+                                lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                            }
+                        }
+                        set columns [lsort -integer -unique [lmap cut $cuts {lindex $cut 0}]]
+                        set rows [lsort -integer -unique [lmap cut $cuts {lindex $cut 1}]]
+                        set pitches {}
+                        foreach positions [list $columns $rows] {
+                            if {[llength $positions] > 1} {
+                                lappend pitches [microns [expr {[lindex $positions 1] - [lindex $positions 0]}]]
+                            } else {
+                                lappend pitches -
+                            }
+                        }
+                        lassign [lindex $cuts 0] x1 y1 x2 y2
+                        set pair "[[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+                        lappend vias($pair,$net_name) [format "%dx%d %s %s %s %s" [llength $rows] [llength $columns] \
+                            [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] {*}$pitches]
+                        continue
+                    }
+                    if {[$box getWireShapeType] ni {STRIPE FOLLOWPIN}} {
+                        continue
+                    }
+                    set layer [[$box getTechLayer] getName]
+                    if {[$box getDY] > [$box getDX]} {
+                        set direction($layer) vertical
+                        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set width [$box getDX]
+                        set from [$box yMin]
+                        set to [$box yMax]
+                    } else {
+                        set direction($layer) horizontal
+                        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                        set width [$box getDY]
+                        set from [$box xMin]
+                        set to [$box xMax]
+                    }
+                    if {![info exists length($layer,$centre,$net_name)]} {
+                        set length($layer,$centre,$net_name) 0
+                    }
+                    incr length($layer,$centre,$net_name) [expr {$to - $from}]
+                    lappend widths($layer,$net_name) $width
+                    if {![info exists span($layer)]} {
+                        set span($layer) [list $from $to]
+                    }
+                    lassign $span($layer) low high
+                    set span($layer) [list [expr {min($low, $from)}] [expr {max($high, $to)}]]
+                }
+            }
+        }
+
+        # Give each centre line to the net that holds most of its length
+        array set owner {}
+        foreach key [array names length] {
+            lassign [split $key ,] layer centre net_name
+            set other [expr {$net_name == "VDD" ? "VSS" : "VDD"}]
+            set other_length 0
+            if {[info exists length($layer,$centre,$other)]} {
+                set other_length $length($layer,$centre,$other)
+            }
+            if {$length($key) > $other_length || ($length($key) == $other_length && $net_name == "VDD")} {
+                set owner($layer,$centre) $net_name
+            }
+        }
+
+        # Measure each layer's straps, from the bottom of the stack up
+        set strap_lines {}
+        foreach tech_layer [[[ord::get_db] getTech] getLayers] {
+            set layer [$tech_layer getName]
+            if {![info exists direction($layer)]} {
+                continue
+            }
+            set centres {}
+            foreach key [array names owner "$layer,*"] {
+                lappend centres [list [lindex [split $key ,] 1] $owner($key)]
+            }
+            set centres [lsort -integer -index 0 $centres]
+            set layer_lines {}
+            set spacings {}
+            foreach net_name {VDD VSS} {
+                set own {}
+                set gaps {}
+                set width [most_common $widths($layer,$net_name)]
+                foreach entry $centres {
+                    lassign $entry centre net
+                    if {$net != $net_name} {
+                        continue
+                    }
+                    lappend own $centre
+
+                    # Gap to the next strap of the other net, edge to edge
+                    foreach later [lrange $centres [expr {[lsearch -exact $centres $entry] + 1}] end] {
+                        if {[lindex $later 1] != $net_name} {
+                            lappend gaps [expr {[lindex $later 0] - $centre - $width}]
+                            break
+                        }
+                    }
+                }
+                if {[llength $own] == 0} {
+                    continue
+                }
+                set steps [lmap previous [lrange $own 0 end-1] next [lrange $own 1 end] {expr {$next - $previous}}]
+                set pitch [expr {[llength $steps] > 0 ? [most_common $steps] : 0}]
+                if {[llength $gaps] > 0} {
+                    lappend spacings [most_common $gaps]
+                }
+                lassign $span($layer) from to
+                lappend layer_lines [list $layer $net_name $direction($layer) [microns $width] [microns $pitch] \
+                    [microns [lindex $own 0]] [microns [lindex $own end]] [llength $own] [microns $from] [microns $to]]
+            }
+
+            # Take the gap within a VDD and VSS pair, the smaller of the two
+            set spacing -
+            if {[llength $spacings] > 0} {
+                set spacing [microns [tcl::mathfunc::min {*}$spacings]]
+            }
+            foreach entry $layer_lines {
+                lassign $entry layer net_name direction_name width pitch first last count from to
+                lappend strap_lines [format "strap %-3s %s %-10s %6s %6s %6s %8s %8s %4d %8s %8s" $layer $net_name \
+                    $direction_name $width $spacing $pitch $first $last $count $from $to]
+            }
+        }
+
+        # Count the vias between each pair of layers
+        set via_lines {}
+        foreach key [lsort -dictionary [array names vias]] {
+            lassign [split $key ,] pair net_name
+            lassign $pair bottom top
+            lassign [most_common $vias($key)] cut_array cut_width cut_height x_pitch y_pitch
+            lappend via_lines [format "via   %-3s %-3s %s %6d %7s %6s %6s %6s %6s" $bottom $top $net_name \
+                [llength $vias($key)] $cut_array $cut_width $cut_height $x_pitch $y_pitch]
+        }
+
+        # Find the supply pin that lands on each bump site
+        set bump_lines {}
+        foreach {site_net x y} [bump_sites $die_width $die_height] {
+            set site_x [expr {round($x * $::dbu)}]
+            set site_y [expr {round($y * $::dbu)}]
+            set landing {}
+            foreach net_name {VDD VSS} {
+                set bterm [$block findBTerm $net_name]
+                if {$bterm == "NULL"} {
+                    continue
+                }
+                foreach pin [$bterm getBPins] {
+                    set boxes [$pin getBoxes]
+                    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+                    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+                    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+                    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+                    if {$site_x > $x1 && $site_x < $x2 && $site_y > $y1 && $site_y < $y2} {
+                        set landing [list $net_name $boxes $x1 $y1 $x2 $y2]
+                    }
+                }
+            }
+            if {$landing == {}} {
+                lappend bump_lines [format "bump  %-4s %8.3f %8.3f %6.3f 0 0" none $x $y $pad_size]
+                continue
+            }
+            lassign $landing net_name boxes x1 y1 x2 y2
+            set centres [lsort -integer [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]]
+            set redrawn 0
+            foreach centre $centres {
+                if {[info exists owner(M9,$centre)] && $owner(M9,$centre) != $net_name} {
+                    incr redrawn
+                }
+            }
+            lappend bump_lines [format "bump  %-4s %8.3f %8.3f %6.3f %d %d %8s %8s %8s %8s %s" $net_name $x $y $pad_size \
+                [llength $centres] $redrawn [microns $x1] [microns $y1] [microns $x2] [microns $y2] \
+                [join [lmap centre $centres {microns $centre}] " "]]
+        }
+
+        # Write the view
+        set channel [open $output w]
+        puts $channel "# Power grid of lce, generated by make view-grid from $database"
+        puts $channel "# Lengths in um, measured from the die's lower-left corner"
+        puts $channel ""
+        puts $channel "die $die_width $die_height"
+        puts $channel "core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]"
+        puts $channel "supply VDD $supply V"
+        puts $channel "supply VSS 0 V"
+        puts $channel "# Static drop allowed on each rail at the workload's power"
+        puts $channel [format "ir_limit %s %% %.1f mV" $ir_limit [expr {$ir_limit * $supply * 10.0}]]
+        puts $channel ""
+        puts $channel "# layer net direction width gap pitch first_centre last_centre count from to"
+        puts $channel [join $strap_lines "\n"]
+        puts $channel ""
+        puts $channel "# lower upper net count cut_array cut_width cut_height cut_pitch_x cut_pitch_y"
+        puts $channel [join $via_lines "\n"]
+        puts $channel ""
+        puts $channel "# net site_x site_y pad straps redrawn landing_x1 landing_y1 landing_x2 landing_y2 strap_centres"
+        puts $channel [join $bump_lines "\n"]
+        close $channel
+        puts "write_views: [llength $strap_lines] strap sets, [llength $via_lines] via sets, [llength $bump_lines] bumps"
     }
 
     default {
-        fail "VIEW is $view, not lef, liberty, netlist or spef"
+        fail "VIEW is $view, not grid, lef, liberty, netlist or spef"
     }
 }
 
