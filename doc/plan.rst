@@ -197,7 +197,9 @@ Clocks and resets
    ========  =========  ===========================================================================
 
 ``mclk`` is the memory controller's own clock (the DRAM clock over four), so there is no crossing to memory. In scan
-shift both clocks run at 10 ns.
+shift both clocks run at 10 ns from one source, in phase. The ``rclk`` tree is therefore delayed to the insertion delay
+of the ``mclk`` tree, and hold on the paths between the two domains is repaired as scan shift times it, because the
+functional constraints check no hold between them.
 
 Each domain has its own reset, ``mrst_n`` for ``mclk`` and ``rrst_n`` for ``rclk``. Each is synchronized to its clock
 by two flops, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
