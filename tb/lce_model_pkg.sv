@@ -302,4 +302,87 @@ package lce_model_pkg;
     poison[3] = poison[2] | group_error[3];
   endfunction
 
+  // Words as the lane rebuilds them, poisoned or not
+  // The lane never clears its dictionary, so a bad index reads whatever an earlier line left in that entry. The
+  // caller carries the entries from line to line, with a known bit for each. A code that runs past the stated
+  // beats decodes bits that the line does not define, so from there on no word and no entry is known.
+  function automatic void rebuild_line_kept(input logic [511:0] packed_line, input logic [1:0] beats,
+                                            input int depth, inout logic [511:0] entries, inout logic [15:0] known,
+                                            output logic [511:0] line, output logic [15:0] line_known);
+    /* verilator no_inline_task */
+    logic [33:0] bits;
+    logic [31:0] word;
+    logic [31:0] entry;
+    logic [3:0] index;
+    logic entry_known;
+    logic lost;
+    int pushes;
+    int offset;
+    int position;
+    int bit_number;
+    int code_type;
+    int length;
+    int end_bit;
+    int slot;
+
+    line = '0;
+    line_known = '0;
+    lost = 1'b0;
+    pushes = 0;
+    offset = 0;
+    end_bit = 128 * (int'(beats) + 1);
+
+    for (position = 0; position < 16; position++) begin
+      // Take the code, a raw word as an unmatched one
+      bits = 34'd0;
+      if (beats == 2'd3) begin
+        bits = {line_word(packed_line, position), 2'b10};
+      end else begin
+        for (bit_number = 0; bit_number < 34; bit_number++) begin
+          if (offset + bit_number < LINE_BITS) begin
+            bits[bit_number] = packed_line[offset + bit_number];
+          end
+        end
+      end
+      code_type = decode_type(bits);
+      length = length_of(code_type);
+      if (beats != 2'd3 && offset + length > end_bit) begin
+        lost = 1'b1;
+        known = '0;
+      end
+
+      // Read the entry, which is 0 past the depth
+      index = (code_type == int'(CODE_FULL)) ? bits[5:2] : bits[7:4];
+      entry = 32'd0;
+      entry_known = 1'b1;
+      if (int'(index) < depth) begin
+        entry = entries[32*index +: 32];
+        if (code_type == int'(CODE_FULL) || code_type == int'(CODE_MMMX) || code_type == int'(CODE_MMXX)) begin
+          entry_known = known[index];
+        end
+      end
+
+      // Rebuild the word, a reserved code as zero
+      case (code_type)
+        1: word = {24'd0, bits[11:4]};
+        2: word = entry;
+        3: word = {entry[31:8], bits[15:8]};
+        4: word = {entry[31:16], bits[23:8]};
+        5: word = bits[33:2];
+        default: word = 32'd0;
+      endcase
+      line[32*position +: 32] = word;
+      line_known[position] = !lost && entry_known;
+
+      // Push as the decoder does
+      if (!lost && (code_type == int'(CODE_XXXX) || code_type == int'(CODE_MMXX) || code_type == int'(CODE_MMMX))) begin
+        slot = pushes % depth;
+        entries[32*slot +: 32] = word;
+        known[slot] = line_known[position];
+        pushes++;
+      end
+      offset += length;
+    end
+  endfunction
+
 endpackage

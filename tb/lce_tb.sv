@@ -19,6 +19,9 @@ module lce_tb;
   localparam int MARCH_MIN_CYCLES = 6 * 128;
   localparam int REQUEST_WAIT_RCLK = 60;
 
+  // Entries that a line of bad indexes reads, one from each group of a raw line
+  localparam int STALE_INDEXES [4] = '{15, 11, 7, 3};
+
   // Line shapes
   localparam int SHAPE_POOL = 0;
   localparam int SHAPE_BARELY = 1;
@@ -45,6 +48,8 @@ module lce_tb;
     logic [511:0] data;
     logic [3:0] poison;
     logic [15:0] tag;
+    logic [511:0] lane_data;
+    logic [15:0] lane_known;
   } read_expect_t;
 
   // Line request: host or memory, the shape or directed line, and how it is sent
@@ -133,6 +138,7 @@ module lce_tb;
   int seed;
   int errors;
   int checks;
+  int poisoned_checks;
 
   // Clock counters
   int cycle;
@@ -197,6 +203,10 @@ module lce_tb;
   logic [1:0] mw_line_beats;
   logic [15:0] mw_line_tag;
   logic [15:0] hr_line_tag;
+
+  // Decoder dictionary as the lane keeps it across lines
+  logic [511:0] dictionary;
+  logic [15:0] dictionary_known;
 
   // Protocol state
   logic mw_held;
@@ -481,6 +491,15 @@ module lce_tb;
         mr_tag_next++;
         rebuild_line(entry.data, entry.beats, DEPTH, expect_line.data, expect_line.poison);
         expect_line.tag = entry.tag;
+        rebuild_line_kept(entry.data, entry.beats, DEPTH, dictionary, dictionary_known, expect_line.lane_data,
+                          expect_line.lane_known);
+        for (position = 0; position < 16; position++) begin
+          if (!expect_line.poison[position / 4]
+              && (!expect_line.lane_known[position]
+                  || line_word(expect_line.lane_data, position) != line_word(expect_line.data, position))) begin
+            fail($sformatf("models differ on word %0d of memory line %h", position, entry.tag));
+          end
+        end
         mr_pending.push_back(entry);
         mr_expect_pending.push_back(expect_line);
       end else begin
@@ -701,6 +720,7 @@ module lce_tb;
   always @(posedge mclk) begin
     read_expect_t expect_line;
     int beat;
+    int position;
 
     if (!mrst_n) begin
       hr_beat = 0;
@@ -755,6 +775,20 @@ module lce_tb;
               if (!expect_line.poison[beat] && hr_collect[128*beat +: 128] != expect_line.data[128*beat +: 128]) begin
                 fail($sformatf("hr_ line tag %h beat %0d data %h, expected %h", hr_line_tag, beat,
                                hr_collect[128*beat +: 128], expect_line.data[128*beat +: 128]));
+              end
+            end
+
+            // Check poisoned words where the lane's value is known
+            // The specification leaves this data open, but the lane's words are exact where the codes lie inside the
+            // stated beats and the entries read are known, so they are checked there and no output bit goes unseen.
+            for (position = 0; position < 16; position++) begin
+              if (expect_line.poison[position / 4] && expect_line.lane_known[position]) begin
+                poisoned_checks++;
+                if (line_word(hr_collect, position) != line_word(expect_line.lane_data, position)) begin
+                  fail($sformatf("hr_ line tag %h poisoned word %0d %h, expected %h from the kept dictionary",
+                                 hr_line_tag, position, line_word(hr_collect, position),
+                                 line_word(expect_line.lane_data, position)));
+                end
               end
             end
           end
@@ -864,6 +898,12 @@ module lce_tb;
       mw_expected.delete();
       hr_expected.delete();
       waiting_ready = 1'b1;
+    end
+
+    // Forget the dictionary, which lines cut by the reset leave unknown
+    dictionary_known = '0;
+    for (int index = 0; index < mr_expect_pending.size(); index++) begin
+      mr_expect_pending[index].lane_known = '0;
     end
   end
 
@@ -1173,8 +1213,11 @@ module lce_tb;
   // Crafted error lines, each followed by a clean one
   task automatic run_errors();
     logic [543:0] stream;
+    logic [511:0] stale_line;
+    logic [511:0] raw_line;
     int offset;
     int count;
+    int tag;
 
     // Reserved prefix in group 0
     stream = '0;
@@ -1273,6 +1316,37 @@ module lce_tb;
     memory_stored(SHAPE_GIVEN, stream[511:0], 0);
     memory(SHAPE_POOL, 0, -1, 0);
     drain(3000);
+
+    // Bad indexes into entries left by earlier lines
+    stream = '0;
+    offset = 0;
+    for (count = 0; count < 4; count++) begin
+      put_code(stream, offset, int'(lce_pkg::CODE_FULL), STALE_INDEXES[count], 0);
+    end
+    stale_line = stream[511:0];
+
+    // Hold a raw line before beat 2, so that the decoder idles between its groups 1 and 2
+    for (count = 0; count < 16; count++) begin
+      raw_line[32*count +: 32] = 32'hc0de0100 + 32'(count);
+    end
+    tag = mr_tag_next;
+    mr_pause_tag = tag;
+    mr_pause_beat = 2;
+    memory_stored(SHAPE_GIVEN, raw_line, 3);
+    wait_held(1'b1, tag, 2);
+    repeat (20) @(posedge mclk);
+    checks++;
+    if (hr_expected.size() != 1 || mr_beat != 2) begin
+      fail($sformatf("raw line %h not held at beat 2", tag));
+    end
+    $display("raw line %h held before beat 2", tag);
+    mr_pause_tag = -1;
+
+    // Read the raw line's entries, then those that a line of four pushes leaves
+    memory_stored(SHAPE_GIVEN, stale_line, 0);
+    memory(SHAPE_DIRECTED, 12, -1, 0);
+    memory_stored(SHAPE_GIVEN, stale_line, 0);
+    drain(2000);
 
     // Damaged lines
     for (count = 0; count < 48; count++) begin
@@ -1982,6 +2056,7 @@ module lce_tb;
   initial begin
     errors = 0;
     checks = 0;
+    poisoned_checks = 0;
     cycle = 0;
     rcycle = 0;
     checks_on = 1'b0;
@@ -2019,6 +2094,8 @@ module lce_tb;
     since_release = 0;
     hw_ready_low_run = 0;
     hw_ready_low_longest = 0;
+    dictionary = '0;
+    dictionary_known = '0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2053,6 +2130,7 @@ module lce_tb;
     $display("host lines %0d (%0d cut by reset), memory lines %0d (%0d cut by reset)", hw_lines_taken, hw_aborted,
              mr_lines_taken, mr_aborted);
     $display("write lines checked %0d, read lines checked %0d, checks %0d", mw_lines_seen, hr_lines_seen, checks);
+    $display("poisoned words checked %0d", poisoned_checks);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
