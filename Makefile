@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/fourstate.mk
 include tools/scan.mk
 include tests/bench.mk
+include tests/mutants.mk
 
 .DEFAULT_GOAL := ci
 
