@@ -142,3 +142,14 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
      - none
      - none
      - none
+   * - ``r12-closure-signoff``
+     - ``6d3bd36``
+     - sign-off, PASS, outline and bump limits
+     - 54,072 (placed)
+     - 7,972
+     - 54.7%
+     - +40.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
