@@ -153,3 +153,14 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
      - +9.4 (FF)
      - 0
      - 0
+   * - ``r13-release``
+     - ``5e91023``
+     - sign-off, PASS, release 1.0 from a fresh clone
+     - 54,072 (placed)
+     - 7,972
+     - 54.7%
+     - +40.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
