@@ -360,3 +360,21 @@ Test
 
 Scan is full, in eight chains of equal length, stitched by location after global placement. The ring's registers end
 chain 7 behind a lockup latch. Memory BIST runs March C- over all eight macros at once and is started from the ring.
+
+Changes after freeze
+--------------------
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+
+   * - Release
+     - Unit
+     - Change
+     - Reason
+   * - 1.0.1
+     - Matcher, packer
+     - The matcher writes each group's stored words, push flags and entry numbers at constant indexes, one group at
+       a time. The packer's beat arrays get a fourth entry that reads zero.
+     - Synthesis warned that the matcher's write index was wider than its 12-entry arrays (SV-254) and that the
+       packer's reads could pass the end of its 3-entry arrays (SV-276), which leaves the result to each reader of
+       the RTL. Every index now has a defined result, and the function is unchanged.

@@ -222,9 +222,12 @@ module lce_cmp_match
 
   // Keep words for later groups
   always_ff @(posedge gated_clk) begin
-    if (compare_valid && compare_group != 2'd3) begin
-      for (int i = 0; i < 4; i++) begin
-        stored_word[4 * int'(compare_group) + i] <= compare_word[i];
+    // Each group has its own four entries, named by constant indexes
+    for (int g = 0; g < 3; g++) begin
+      if (compare_valid && compare_group == 2'(g)) begin
+        for (int i = 0; i < 4; i++) begin
+          stored_word[4 * g + i] <= compare_word[i];
+        end
       end
     end
   end
@@ -313,10 +316,12 @@ module lce_cmp_match
   always_ff @(posedge gated_clk) begin
     if (decide_valid) begin
       push_base <= base_now + 5'(push_count);
-      if (decide_group != 2'd3) begin
-        for (int i = 0; i < 4; i++) begin
-          stored_pushed[4 * int'(decide_group) + i] <= pushed[i];
-          stored_number[4 * int'(decide_group) + i] <= number[i][3:0];
+      for (int g = 0; g < 3; g++) begin
+        if (decide_group == 2'(g)) begin
+          for (int i = 0; i < 4; i++) begin
+            stored_pushed[4 * g + i] <= pushed[i];
+            stored_number[4 * g + i] <= number[i][3:0];
+          end
         end
       end
     end

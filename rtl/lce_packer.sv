@@ -56,9 +56,9 @@ module lce_packer
   logic [1:0]   complete;
   logic         flush;
   logic [1:0]   emit_count;
-  logic [127:0] emit_data [3];
-  logic [2:0]   emit_first;
-  logic [2:0]   emit_last;
+  logic [127:0] emit_data [4];
+  logic [3:0]   emit_first;
+  logic [3:0]   emit_last;
 
   logic [QUEUE-1:0] queue_valid;
   logic [127:0]     queue_data [QUEUE];
@@ -154,6 +154,11 @@ module lce_packer
       emit_first[m] = (line_beat + 2'(m)) == 2'd0;
       emit_last[m] = (line_beat + 2'(m)) == build_beats;
     end
+    // A group emits three beats at most, so entry 3 is never taken; it
+    // reads zero so that every value of a two-bit index has a defined result
+    emit_data[3] = '0;
+    emit_first[3] = 1'b0;
+    emit_last[3] = 1'b0;
   end
 
   // Keep the bits past the last whole beat
