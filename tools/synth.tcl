@@ -3,6 +3,7 @@
 # Read settings (key=value) and source files
 set settings [dict create \
     out build/synth \
+    top lce \
     threads 4 \
     depth {} \
     aim 0.92 \
@@ -66,24 +67,28 @@ set_keep_hierarchy -all -in_place
 
 # Read the design
 set_thread_count [dict get $settings threads]
+set top [dict get $settings top]
 set depth [dict get $settings depth]
 if {$depth ne ""} {
-    read_rtl -top lce -parameter DEPTH=$depth $sources
+    read_rtl -top $top -parameter DEPTH=$depth $sources
 } else {
-    read_rtl -top lce $sources
+    read_rtl -top $top $sources
 }
-read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 # Aim short of the period
 # About 100 ps is kept for what placement, the clock tree and repair lose;
-# at this aim the build grew by under 1% of cells
-set_layout_estimate -figures [list aim [dict get $settings aim]]
+# at this aim the build grew by under 1% of cells. A unit built alone for a
+# test case has no constraints, so it is built for area.
+if {[dict get $settings sdc] ne ""} {
+    read_sdc -read_dir /opt/signoff [dict get $settings sdc]
+    set_layout_estimate -figures [list aim [dict get $settings aim]]
+}
 
 # Build
 synthesize -stages [file join $out stages]
 
 # Write the netlist and reports
-write_netlist -flat -paths [file join $out lce.v]
+write_netlist -flat -paths [file join $out $top.v]
 report_results > [file join $out results.txt]
 report_cell_usage > [file join $out cells_by_module.txt]
 report_checks -path_count 4 > [file join $out paths.txt]
@@ -132,4 +137,4 @@ set channel [open [file join $out cells_by_unit.txt] w]
 puts $channel [join $table "\n"]
 close $channel
 puts [join $table "\n"]
-puts "synth: wrote [file join $out lce.v]"
+puts "synth: wrote [file join $out $top.v]"
