@@ -5,7 +5,13 @@ Each run that decided something has a record beside this table. Setup is at the 
 with 5% derates and ideal clocks until the clock tree exists, and hold is at the slow corner unless the row names
 another. Area is standard-cell area, from synthesis where the stage is synthesis or placement and of the final layout
 as sign-off measures it where sign-off ran on a layout. Utilization is cells, taps and macros over the core. The
-records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of both modes.
+records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of both modes. The DRC column counts
+markers of the sign-off DRC deck; runs that stopped at the router give its own violation count in parentheses, because
+router violations are not DRC markers.
+
+Runs ``r01-synth`` and ``r02-place`` synthesized the same RTL with different synthesis scripts, so their cell counts
+differ by 1,033. Run ``r01-synth`` used an earlier script that was not kept. Run ``r02-place`` and every later run use
+the synthesis script of the tool layer (see the tools README), which is the one in use.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -24,7 +30,7 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
    * - ``r01-synth``
      - ``3ad1b18``
      - synthesis
-     - 48,243
+     - 48,243 (earlier script)
      - 8,922
      - none
      - +105 (estimate)
@@ -35,7 +41,7 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
    * - ``r02-place``
      - ``096d8b6``
      - placement
-     - 49,276
+     - 49,276 (script in use)
      - 8,980
      - 52.4%
      - +67.2
@@ -75,7 +81,7 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
      - 0
      - +8.8 (FF)
      - 0
-     - 2
+     - not run (2 router violations)
    * - ``r06-route-fix``
      - ``bbc1f5b``
      - GDS
@@ -86,7 +92,7 @@ records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of 
      - 0
      - +9.0 (FF, sign-off)
      - 0
-     - 0
+     - not run (0 router violations)
    * - ``r07-signoff-first``
      - ``bbc1f5b``
      - sign-off
