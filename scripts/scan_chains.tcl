@@ -88,7 +88,8 @@ proc trace_chain {block chain visited_name} {
             set net [input_net $inst D]
         } elseif {[regexp {^(BUF|HB)} $master] && $pin == "Y"} {
             set net [input_net $inst A]
-        } elseif {[string match INV* $master] && $pin == "Y"} {
+        } elseif {[regexp {^(INV|CKINVDC)} $master] && $pin == "Y"} {
+            # Timing repair may use a clock inverter as a data inverter
             incr inversions
             set net [input_net $inst A]
         } else {
