@@ -9,6 +9,7 @@ include tools/fourstate.mk
 include tools/scan.mk
 include tests/bench.mk
 include tests/mutants.mk
+include tests/rtl_pairing.mk
 
 .DEFAULT_GOAL := ci
 
@@ -154,7 +155,8 @@ clean-flow:
 
 # Whole sign-off of the routed design, then the checks that the sign-off
 # command leaves to the project; every step runs even when one before fails
-SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir
+SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir \
+	register-equivalence register-equivalence-fails
 SIGNOFF_ARGS ?=
 
 signoff: final
@@ -178,3 +180,4 @@ signoff-scripts:
 	echo "signoff-scripts: $(words $(SIGNOFF_SCRIPTS)) passed, 0 failed"
 
 include scripts/views.mk
+include scripts/register_equivalence.mk

@@ -42,11 +42,6 @@ what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch between the last mclk flip-flop of chain 7 and the ring's rclk registers that end the chain, so that shift passes each bit once whatever the skew between the two clocks"
 
-# Matcher's candidate masks and indexes
-[[retimed]]
-registers = ["u_cmp_match.*"]
-reason = "the rtl check finds 360 of the matcher's candidate-mask and index registers with a next state unlike the RTL's, while the same registers equal the synthesis reference of the RTL one by one (run r11-matcher-equivalence); they rest on the random runs, the equivalence check proves the netlist equal to the RTL at every output, and the bench passes on the synthesized and final netlists"
-
 # Chain 7 ends on a ring register
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,905 @@
+#!/usr/bin/env python3
+# Register comparison of a netlist with the RTL
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+YOSYS_STEPS = Path(__file__).with_suffix(".tcl")
+STARTED = time.monotonic()
+
+# Findings printed at the end of a run; the report holds all of them
+PRINTED = 20
+
+# Clock gate cells are taken as enables: GCLK = CLK & (ENA | SE), the enable latched while CLK is low
+GATE_PINS = {"CLK", "ENA", "SE", "GCLK"}
+GATE_ENABLES = ("ENA", "SE")
+
+# State cells: clock pin, data pin
+STATE_CELLS = {
+    "$_DFF_P_": ("C", "D"),
+    "$_DFF_N_": ("C", "D"),
+    "$_DLATCH_P_": ("E", "D"),
+    "$_DLATCH_N_": ("E", "D"),
+}
+FLIP_FLOPS = ("$_DFF_P_", "$_DFF_N_")
+INVERTED_CLOCK = ("$_DFF_N_", "$_DLATCH_N_")
+
+# Gates that Liberty functions are built from
+GATE_FUNCTIONS = {
+    "$_BUF_": lambda pins: pins["A"],
+    "$_NOT_": lambda pins: 1 - pins["A"],
+    "$_AND_": lambda pins: pins["A"] & pins["B"],
+    "$_NAND_": lambda pins: 1 - (pins["A"] & pins["B"]),
+    "$_OR_": lambda pins: pins["A"] | pins["B"],
+    "$_NOR_": lambda pins: 1 - (pins["A"] | pins["B"]),
+    "$_XOR_": lambda pins: pins["A"] ^ pins["B"],
+    "$_XNOR_": lambda pins: 1 - (pins["A"] ^ pins["B"]),
+    "$_ANDNOT_": lambda pins: pins["A"] & (1 - pins["B"]),
+    "$_ORNOT_": lambda pins: pins["A"] | (1 - pins["B"]),
+    "$_MUX_": lambda pins: pins["B"] if pins["S"] else pins["A"],
+}
+
+# Types as the front end prints them: packed ranges, then '$' and the unpacked ranges
+TYPE_TEXT = re.compile(r"(?P<base>[^\[$]*)(?P<packed>(?:\[-?\d+:-?\d+\])*)(?:\$(?P<unpacked>(?:\[-?\d+:-?\d+\])+))?")
+RANGE = re.compile(r"\[(-?\d+):(-?\d+)\]")
+
+# Suffix that synthesis adds to a flip-flop's name, the kind of cell it came from ($_DFFE_PP_, say)
+CELL_KIND = re.compile(r"\$_[A-Z0-9_]+$")
+
+# Files that a run writes, removed first so that none is left from an earlier run
+OUTPUTS = ("report.txt", "ast.json", "rtl.json", "rtl.json.registers", "netlist.json", "netlist.json.cells",
+           "miter.json", "miter.aig", "miter.aig.map", "swept.aig", "abc_sweep.log", "abc_solve.log")
+
+
+class Failure(Exception):
+    def __init__(self, message, details=()):
+        super().__init__(message)
+        self.details = list(details)
+
+
+def say(message):
+    print(f"register-equivalence: {message}", flush=True)
+
+
+def elapsed():
+    return f"{time.monotonic() - STARTED:.0f} s"
+
+
+def bit_name(name, width, index):
+    return name if width == 1 else f"{name}[{index}]"
+
+
+# Tools
+
+def run_yosys(step, output, environment, log, stdout=None):
+    env = dict(os.environ, REGEQ_STEP=step, REGEQ_OUTPUT=str(output), **environment)
+    quiet = ["-q", "-q"] if stdout else ["-q"]
+    with open(stdout or os.devnull, "w") as sink:
+        status = subprocess.run(["yosys", *quiet, "-l", str(log), "-c", str(YOSYS_STEPS)], env=env, stdout=sink,
+                                stderr=None if stdout else subprocess.STDOUT).returncode
+    if status != 0:
+        tail = Path(log).read_text(errors="replace").splitlines()[-12:] if Path(log).exists() else []
+        raise Failure(f"Yosys step {step} exited with {status}, see {log}", tail)
+
+
+def read_module(path, top):
+    modules = json.loads(Path(path).read_text())["modules"]
+    if top not in modules:
+        raise Failure(f"{path} has no module {top}")
+    return modules[top]
+
+
+def run_abc(script, log, time_limit):
+    try:
+        result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, timeout=time_limit)
+    except subprocess.TimeoutExpired:
+        Path(log).write_text(f"stopped after {time_limit} s\n")
+        return None
+    Path(log).write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise Failure(f"ABC exited with {result.returncode}, see {log}")
+    return result.stdout
+
+
+def aiger_outputs(path):
+    with open(path, "rb") as aiger:
+        header = aiger.readline().split()
+        if not header or header[0] != b"aig":
+            raise Failure(f"{path} is not a binary AIGER file")
+        latches, outputs = int(header[3]), int(header[4])
+        for _ in range(latches):
+            aiger.readline()
+        return [int(aiger.readline()) for _ in range(outputs)]
+
+
+# RTL names
+
+def variable_types(ast):
+    types = {}
+
+    def walk(node, path):
+        if isinstance(node, list):
+            for item in node:
+                walk(item, path)
+            return
+        if not isinstance(node, dict):
+            return
+        kind = node.get("kind")
+        if kind == "Instance":
+            walk(node.get("body", {}), path + [node["name"]])
+        elif kind == "GenerateBlockArray":
+            for block in node.get("members", []):
+                if block.get("kind") == "GenerateBlock" and not block.get("isUninstantiated"):
+                    index = [m["value"] for m in block["members"] if m.get("kind") == "Parameter" and m.get("isLocal")]
+                    walk(block["members"], path + [f"{node['name']}[{index[0]}]"])
+        elif kind == "GenerateBlock":
+            if not node.get("isUninstantiated"):
+                walk(node.get("members", []), path + [node["name"]])
+        else:
+            if kind in ("Variable", "Net"):
+                types[".".join(path[1:] + [node["name"]])] = node.get("type", "")
+            for value in node.values():
+                walk(value, path)
+
+    walk(ast, [])
+    return types
+
+
+def dimensions(type_text, width):
+    match = TYPE_TEXT.fullmatch(type_text)
+    if not match:
+        return None
+    packed = [(int(a), int(b)) for a, b in RANGE.findall(match["packed"])]
+    unpacked = [(int(a), int(b)) for a, b in RANGE.findall(match["unpacked"] or "")]
+    elements = 1
+    for left, right in unpacked:
+        elements *= abs(left - right) + 1
+
+    # Take a named type (an enum) or an int as a vector of its width
+    if not packed and width > elements:
+        packed = [(width // elements - 1, 0)]
+    size = elements
+    for left, right in packed:
+        size *= abs(left - right) + 1
+    return (unpacked, packed) if size == width else None
+
+
+def element_names(name, type_text, width, position):
+    # The front end lays unpacked dimensions out like packed ones, the left index of each range at the
+    # most significant end: element [0][0] of logic x [4][4] is bit 15 of its vector and [3][3] bit 0
+    shape = dimensions(type_text, width)
+    if shape is None:
+        return []
+    unpacked, packed = shape
+    offset = width - 1 - position
+    indexes = []
+    for left, right in reversed(unpacked + packed):
+        length = abs(left - right) + 1
+        step = offset % length
+        offset //= length
+        indexes.append(left + step if left <= right else left - step)
+    indexes.reverse()
+    names = [name + "".join(f"[{i}]" for i in indexes)]
+
+    # Synthesis leaves a one-bit packed range out of the name
+    if packed and packed[-1][0] == packed[-1][1]:
+        names.append(name + "".join(f"[{i}]" for i in indexes[:-1]))
+    return names
+
+
+# Designs
+
+class Design:
+    def __init__(self, label, module, macros):
+        self.label = label
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.netnames = module["netnames"]
+        self.macros = macros
+        self.driver = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions")
+            if directions is None or set(directions) != set(cell["connections"]):
+                raise Failure(f"{label}: cell {name} of type {cell['type']} has pins without a direction")
+            for pin, direction in directions.items():
+                if direction != "input":
+                    for bit in cell["connections"][pin]:
+                        if isinstance(bit, int):
+                            self.driver[bit] = (name, pin)
+        self.input_of = {}
+        for port, info in self.ports.items():
+            if info["direction"] == "input":
+                for index, bit in enumerate(info["bits"]):
+                    self.input_of[bit] = (port, index)
+
+    def kind(self, cell):
+        kind = cell["type"]
+        if kind in STATE_CELLS:
+            return "state"
+        if kind in GATE_FUNCTIONS or kind.startswith("$_") and not re.search(r"DFF|DLATCH|SR_|FF_", kind):
+            return "logic"
+        if kind in self.macros:
+            return "macro"
+        if not kind.startswith("$") and set(cell["connections"]) == GATE_PINS:
+            return "clock gate"
+        raise Failure(f"{self.label}: cell type {kind} is not handled")
+
+    def inputs(self, cell):
+        return [bit for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "input"
+                for bit in bits]
+
+    def clock_root(self, bit, what):
+        # Follow a clock through buffers, inverters and clock gates to its port
+        inverted = False
+        gates = []
+        for _ in range(10000):
+            if bit in self.input_of:
+                port, index = self.input_of[bit]
+                return bit_name(port, len(self.ports[port]["bits"]), index), inverted, gates
+            if bit not in self.driver:
+                raise Failure(f"{self.label}: the clock of {what} is not driven")
+            name, pin = self.driver[bit]
+            cell = self.cells[name]
+            if cell["type"] in ("$_BUF_", "$_NOT_"):
+                inverted ^= cell["type"] == "$_NOT_"
+                bit = cell["connections"]["A"][0]
+            elif self.kind(cell) == "clock gate" and pin == "GCLK":
+                gates.append(name)
+                bit = cell["connections"]["CLK"][0]
+            else:
+                raise Failure(f"{self.label}: the clock of {what} passes through {cell['type']} {name}")
+        raise Failure(f"{self.label}: the clock of {what} runs in a loop")
+
+
+class Register:
+    def __init__(self, design, name, cells, data, clock, flop=True):
+        self.design = design
+        self.name = name
+        self.aliases = [name]
+        self.cells = cells
+        self.data = data
+        self.clock, inverted, self.gates = clock
+        self.edge = "falling" if inverted else "rising"
+        self.enables = [[design.cells[gate]["connections"][pin][0] for pin in GATE_ENABLES] for gate in self.gates]
+        self.flop = flop
+        self.partner = None
+
+    def outputs(self):
+        return [bit for _, bit, _ in self.cells]
+
+    def described(self):
+        others = [alias for alias in self.aliases if alias != self.name]
+        return f"{self.name} (also {', '.join(others)})" if others else self.name
+
+
+def rtl_registers(design, types, counted):
+    # Name each flip-flop bit by every variable that carries it
+    aliases = defaultdict(list)
+    for netname, info in design.netnames.items():
+        if netname not in types:
+            continue
+        width = len(info["bits"])
+        for position, bit in enumerate(info["bits"]):
+            if isinstance(bit, int):
+                aliases[bit] += element_names(netname, types[netname], width, position)
+
+    registers = []
+    for name, cell in design.cells.items():
+        if design.kind(cell) != "state":
+            continue
+        if cell["type"] not in FLIP_FLOPS:
+            raise Failure(f"RTL: {cell['type']} {name} is not a flip-flop")
+        output = cell["connections"]["Q"][0]
+        names = sorted(set(aliases[output]), key=lambda n: (-n.count("."), n)) or [f"(unnamed bit {output})"]
+        port, inverted, gates = design.clock_root(cell["connections"]["C"][0], names[0])
+        register = Register(design, names[0], [(name, output, 0)], cell["connections"]["D"][0],
+                            (port, inverted ^ (cell["type"] in INVERTED_CLOCK), gates))
+        register.aliases = names
+        registers.append(register)
+    if len(registers) != counted:
+        raise Failure(f"RTL: {counted} register bits before optimization, {len(registers)} after")
+    return registers
+
+
+def cell_models(library):
+    # Tabulate the next state of each Liberty flip-flop and latch over the cell's pins
+    models = {}
+    for cell_type, module in library["modules"].items():
+        cells = module["cells"]
+        driver = {}
+        for name, cell in cells.items():
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    driver[cell["connections"][pin][0]] = name
+        pin_of = {info["bits"][0]: pin for pin, info in module["ports"].items() if info["direction"] == "input"}
+
+        for name, cell in cells.items():
+            if cell["type"] not in STATE_CELLS:
+                continue
+            clock_pin, data_pin = STATE_CELLS[cell["type"]]
+
+            # Find the clock pin, through inverters
+            bit = cell["connections"][clock_pin][0]
+            inverted = cell["type"] in INVERTED_CLOCK
+            while bit in driver and cells[driver[bit]]["type"] == "$_NOT_":
+                inverted = not inverted
+                bit = cells[driver[bit]]["connections"]["A"][0]
+            if bit not in pin_of:
+                raise Failure(f"Liberty model of {cell_type}: the clock of {name} is not a pin")
+            clock = pin_of[bit]
+
+            # Order the gates of the next state
+            order, leaves, seen = [], set(), set()
+            stack = [(cell["connections"][data_pin][0], False)]
+            while stack:
+                bit, done = stack.pop()
+                if done:
+                    order.append(cells[driver[bit]])
+                    continue
+                if bit in seen or not isinstance(bit, int):
+                    continue
+                seen.add(bit)
+                if bit in pin_of:
+                    leaves.add(bit)
+                    continue
+                if bit not in driver or cells[driver[bit]]["type"] not in GATE_FUNCTIONS:
+                    raise Failure(f"Liberty model of {cell_type}: the next state of {name} is not a function of pins")
+                gate = cells[driver[bit]]
+                stack.append((bit, True))
+                stack += [(b, False) for b in gate_inputs(gate)]
+
+            # Evaluate it for every value of its pins
+            pins = sorted(pin_of[b] for b in leaves)
+            table = []
+            for row in range(1 << len(pins)):
+                values = {"0": 0, "1": 1}
+                values.update({b: (row >> pins.index(pin_of[b])) & 1 for b in leaves})
+                for gate in order:
+                    inputs = {p: values[bits[0]] for p, bits in gate["connections"].items()
+                              if gate["port_directions"][p] == "input"}
+                    values[gate["connections"]["Y"][0]] = GATE_FUNCTIONS[gate["type"]](inputs)
+                table.append(values[cell["connections"][data_pin][0]])
+            models[name] = dict(cell_type=cell_type, flop=cell["type"] in FLIP_FLOPS, clock_pin=clock,
+                                clock_inverted=inverted, pins=pins, table=table)
+    return models
+
+
+def gate_inputs(gate):
+    return [b for p, bits in gate["connections"].items() if gate["port_directions"][p] == "input" for b in bits]
+
+
+def data_pin(model, held):
+    # With the held pins applied, the next state must be one pin or its complement
+    pins = model["pins"]
+    rows = [row for row in range(len(model["table"]))
+            if all((row >> pins.index(pin)) & 1 == value for pin, value in held.items())]
+    for candidate in pins:
+        if candidate in held:
+            continue
+        for polarity in (0, 1):
+            if all(model["table"][row] == ((row >> pins.index(candidate)) & 1) ^ polarity for row in rows):
+                return candidate, polarity
+    return None, None
+
+
+def netlist_registers(design, models, held_bits):
+    # Group the state cells by the library cell they sit in
+    by_instance = defaultdict(list)
+    for name, cell in design.cells.items():
+        if design.kind(cell) != "state":
+            continue
+        split = next((p for p in range(len(name) - 1, 0, -1) if name[p] == "." and name[p + 1:] in models), None)
+        if split is None or not name.startswith("$flatten\\"):
+            raise Failure(f"netlist: state cell {name} is not part of a library cell")
+        by_instance[name[len("$flatten\\"):split]].append((name, models[name[split + 1:]]))
+
+    registers = []
+    for instance, cells in sorted(by_instance.items()):
+        def pin_bit(pin):
+            netname = f"{instance}.{pin}"
+            if netname not in design.netnames:
+                raise Failure(f"netlist: pin {pin} of {instance} not found")
+            return design.netnames[netname]["bits"][0]
+
+        # Find the pin that each state cell loads, with the held inputs applied
+        members, data, clocks = [], set(), set()
+        for name, model in cells:
+            held = {pin: held_bits[pin_bit(pin)] for pin in model["pins"] if pin_bit(pin) in held_bits}
+            pin, polarity = data_pin(model, held)
+            if pin is None:
+                raise Failure(f"netlist: {instance} ({model['cell_type']}) does not load a single pin "
+                              f"with {', '.join(sorted(held)) or 'no pin'} held")
+            members.append((name, design.cells[name]["connections"]["Q"][0], polarity))
+            data.add(pin_bit(pin))
+            port, inverted, gates = design.clock_root(pin_bit(model["clock_pin"]), instance)
+            clocks.add((port, inverted ^ model["clock_inverted"], tuple(gates), model["flop"]))
+        if len(data) != 1 or len(clocks) != 1:
+            raise Failure(f"netlist: the state cells of {instance} do not share one data pin and clock")
+        port, inverted, gates, flop = clocks.pop()
+        registers.append(Register(design, CELL_KIND.sub("", instance), members, data.pop(),
+                                  (port, inverted, list(gates)), flop))
+    return registers
+
+
+# Pairing
+
+# Registers are paired by name. Synthesis names each flip-flop after the RTL bit that it holds, indexed as
+# SystemVerilog indexes it (u_cmp_match.decide_group_full[2][1] is element [2][1] of an unpacked array),
+# with the kind of cell appended. The RTL bits get the same names from the front end's own types, so an
+# element pairs with the element of the same indexes wherever the front end stores it in its vector.
+
+def pair(rtl, netlist):
+    by_alias = defaultdict(list)
+    for register in rtl:
+        for alias in register.aliases:
+            by_alias[alias].append(register)
+    problems = []
+    for register in netlist:
+        partners = by_alias.get(register.name, [])
+        if not register.flop or not partners:
+            continue
+        if len(partners) > 1:
+            problems.append(f"netlist register {register.name} matches {len(partners)} RTL bits")
+        elif partners[0].partner:
+            problems.append(f"netlist registers {register.name} and {partners[0].partner.name} "
+                            f"both match RTL bit {partners[0].name}")
+        else:
+            register.partner, partners[0].partner = partners[0], register
+    return problems
+
+
+def read_bits(design, starts, unpaired):
+    # Collect the bits that reach a compare point through logic, or through state without a partner
+    next_inputs = {}
+    for register in unpaired:
+        for bit in register.outputs():
+            next_inputs[bit] = [register.data] + [b for group in register.enables for b in group]
+    seen = set()
+    stack = [b for b in starts if isinstance(b, int)]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in next_inputs:
+            stack += next_inputs[bit]
+        elif bit in design.driver:
+            cell = design.cells[design.driver[bit][0]]
+            if design.kind(cell) == "logic":
+                stack += design.inputs(cell)
+    return seen
+
+
+# Miter
+
+class Miter:
+    def __init__(self):
+        self.last_bit = 1
+        self.cells = {}
+        self.ports = {}
+        self.unknown = defaultdict(int)
+
+    def bit(self):
+        self.last_bit += 1
+        return self.last_bit
+
+    def port(self, name, direction, bits):
+        if bits:
+            self.ports[name] = dict(direction=direction, bits=bits)
+
+    def gate(self, kind, **pins):
+        output = self.bit()
+        directions = dict.fromkeys(pins, "input")
+        directions["Y"] = "output"
+        connections = {pin: [bit] for pin, bit in pins.items()}
+        connections["Y"] = [output]
+        self.cells[f"$miter{len(self.cells)}"] = dict(type=kind, port_directions=directions, connections=connections)
+        return output
+
+    def copy(self, design, mapping, cells):
+        def map_bit(bit):
+            if isinstance(bit, int):
+                if bit not in mapping:
+                    mapping[bit] = self.bit()
+                return mapping[bit]
+            if bit not in ("0", "1"):
+                # An unknown value is taken as 0; where synthesis chose otherwise, a difference is reported
+                self.unknown[design.label] += 1
+                return "0"
+            return bit
+
+        for name in cells:
+            cell = design.cells[name]
+            connections = {pin: [map_bit(b) for b in bits] for pin, bits in cell["connections"].items()}
+            self.cells[f"${design.label}{len(self.cells)}"] = dict(type=cell["type"],
+                                                                   port_directions=cell["port_directions"],
+                                                                   connections=connections)
+        return map_bit
+
+    def next_state(self, map_bit, register, state):
+        data = map_bit(register.data)
+        if not register.enables:
+            return data
+        enable = None
+        for group in register.enables:
+            gate_enable = self.gate("$_OR_", A=map_bit(group[0]), B=map_bit(group[1]))
+            enable = gate_enable if enable is None else self.gate("$_AND_", A=enable, B=gate_enable)
+        return self.gate("$_MUX_", A=state, B=data, S=enable)
+
+    def write(self, path):
+        module = dict(ports=self.ports, cells=self.cells,
+                      netnames={name: dict(bits=port["bits"]) for name, port in self.ports.items()})
+        Path(path).write_text(json.dumps({"modules": {"miter": module}}))
+
+
+def solve(out, count, conflicts, time_limit):
+    verdicts = ["undecided"] * count
+
+    # Sweep the miter, which leaves each proved compare point constant 0
+    say(f"sweeping {count} compare points, {elapsed()}")
+    swept = out / "swept.aig"
+    if run_abc(f"&r {out / 'miter.aig'}; &fraig; &w {swept}", out / "abc_sweep.log", time_limit) is None:
+        say(f"the sweep ran out of its {time_limit} s")
+        return verdicts
+    literals = aiger_outputs(swept)
+    if len(literals) != count:
+        raise Failure(f"{swept} has {len(literals)} outputs, the miter {count}")
+    left = []
+    for index, literal in enumerate(literals):
+        if literal == 0:
+            verdicts[index] = "equal"
+        elif literal == 1:
+            verdicts[index] = "different"
+        else:
+            left.append(index)
+    if not left:
+        return verdicts
+
+    # Solve the rest one at a time; dsat prints one answer for each
+    say(f"solving {len(left)} compare points one at a time, {elapsed()}")
+    script = "; ".join(f"&r {swept}; &cone -O {index}; &put; dsat -C {conflicts}" for index in left)
+    output = run_abc(script, out / "abc_solve.log", time_limit)
+    if output is None:
+        say(f"the solver ran out of its {time_limit} s")
+        return verdicts
+    answers = re.findall(r"^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)", output, re.M)
+    if len(answers) != len(left):
+        raise Failure(f"ABC gave {len(answers)} answers for {len(left)} compare points, see {out / 'abc_solve.log'}")
+    for index, answer in zip(left, answers):
+        verdicts[index] = {"SATISFIABLE": "different", "UNSATISFIABLE": "equal"}.get(answer, "undecided")
+    return verdicts
+
+
+# Comparison
+
+def compare(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in OUTPUTS:
+        (out / name).unlink(missing_ok=True)
+    held = dict(item.split("=") for item in args.hold)
+
+    # Check the inputs
+    if not Path(args.design).is_file():
+        raise Failure(f"missing input {args.design}")
+    description = json.loads(Path(args.design).read_text())
+    top, sources, macros = description["top"], description["files"], set(description.get("macros", []))
+    for path in [args.netlist, args.macro_lib, *args.sequential_libs, *args.combinational_libs, *sources]:
+        if not Path(path).is_file():
+            raise Failure(f"missing input {path}")
+    say(f"comparing {args.netlist} with the RTL of {top}, {', '.join(f'{k} held at {v}' for k, v in held.items())}")
+
+    # Read both designs side by side
+    environment = dict(REGEQ_TOP=top, REGEQ_SOURCES=" ".join(sources), REGEQ_MACRO_LIB=args.macro_lib,
+                       REGEQ_SEQUENTIAL_LIBS=" ".join(args.sequential_libs),
+                       REGEQ_COMBINATIONAL_LIBS=" ".join(args.combinational_libs), REGEQ_NETLIST=args.netlist)
+
+    def read_rtl():
+        run_yosys("ast", out / "ast.json", environment, out / "ast.log", stdout=out / "ast.json")
+        run_yosys("rtl", out / "rtl.json", environment, out / "rtl.log")
+
+    say("reading the RTL and the netlist")
+    with ThreadPoolExecutor(max_workers=min(2, args.jobs)) as pool:
+        jobs = [pool.submit(read_rtl),
+                pool.submit(run_yosys, "netlist", out / "netlist.json", environment, out / "netlist.log")]
+        for job in jobs:
+            job.result()
+    say(f"read both designs, {elapsed()}")
+
+    # Name the RTL's register bits
+    types = variable_types(json.loads((out / "ast.json").read_text()))
+    rtl = Design("RTL", read_module(out / "rtl.json", top), macros)
+    counted = int((out / "rtl.json.registers").read_text().split()[0])
+    rtl_regs = rtl_registers(rtl, types, counted)
+    say(f"RTL has {len(rtl_regs)} register bits")
+
+    # Find the netlist's flip-flops and latches, with the held inputs applied
+    netlist = Design("netlist", read_module(out / "netlist.json", top), macros)
+    models = cell_models(json.loads((out / "netlist.json.cells").read_text()))
+    held_bits = {}
+    for port, value in held.items():
+        if port not in netlist.ports or port not in rtl.ports:
+            raise Failure(f"held input {port} is missing in a design")
+        held_bits.update(dict.fromkeys(netlist.ports[port]["bits"], int(value)))
+    net_regs = netlist_registers(netlist, models, held_bits)
+    say(f"netlist has {sum(r.flop for r in net_regs)} flip-flops and {sum(not r.flop for r in net_regs)} latches")
+
+    # Pair by name, then check that each pair shares a clock
+    problems = pair(rtl_regs, net_regs)
+    pairs = [(r.partner, r) for r in net_regs if r.partner]
+    for rtl_reg, net_reg in pairs:
+        if (rtl_reg.clock, rtl_reg.edge) != (net_reg.clock, net_reg.edge):
+            problems.append(f"{net_reg.name} is clocked by the {net_reg.edge} edge of {net_reg.clock}, "
+                            f"its RTL bit by the {rtl_reg.edge} edge of {rtl_reg.clock}")
+    say(f"paired {len(pairs)} register bits by name")
+
+    # Compare ports and macros
+    if {p: (i["direction"], len(i["bits"])) for p, i in rtl.ports.items()} != \
+            {p: (i["direction"], len(i["bits"])) for p, i in netlist.ports.items()}:
+        raise Failure("the RTL and the netlist have different ports")
+    rtl_macros = sorted(n for n, c in rtl.cells.items() if c["type"] in macros)
+    if rtl_macros != sorted(n for n, c in netlist.cells.items() if c["type"] in macros):
+        raise Failure("the RTL and the netlist have different macros")
+    points = []
+    for port, info in rtl.ports.items():
+        if info["direction"] == "output" and port not in args.ignore_output:
+            for index, bit in enumerate(info["bits"]):
+                points.append(("output", bit_name(port, len(info["bits"]), index), bit,
+                               netlist.ports[port]["bits"][index]))
+
+    # Compare macro inputs, except clocks, which must come from the same port
+    clock_ports = {r.clock for r in rtl_regs + net_regs}
+    for name in rtl_macros:
+        for pin, direction in rtl.cells[name]["port_directions"].items():
+            if direction != "input":
+                continue
+            bits = [side.cells[name]["connections"][pin] for side in (rtl, netlist)]
+            roots = []
+            for side, side_bits in zip((rtl, netlist), bits):
+                try:
+                    roots.append(side.clock_root(side_bits[0], f"{name}.{pin}"))
+                except Failure:
+                    roots.append(None)
+            if roots[0] and roots[0][0] in clock_ports:
+                if roots[0] != roots[1] or roots[0][2]:
+                    problems.append(f"macro pin {name}.{pin} is clocked from {roots[0]} in the RTL "
+                                    f"and {roots[1]} in the netlist")
+                continue
+            for index in range(len(bits[0])):
+                points.append(("macro", f"{name}.{bit_name(pin, len(bits[0]), index)}", bits[0][index], bits[1][index]))
+
+    # Sort unpaired state into unread, constant and read
+    unread, constant, read = [], [], []
+    for side, registers in ((rtl, rtl_regs), (netlist, net_regs)):
+        unpaired = [r for r in registers if not r.partner]
+        starts = [point[2 if side is rtl else 3] for point in points]
+        for register in registers:
+            if register.partner:
+                starts += [register.data] + [b for group in register.enables for b in group]
+        observed = read_bits(side, starts, unpaired)
+        for register in unpaired:
+            if not any(bit in observed for bit in register.outputs()):
+                unread.append(register)
+            elif register.data in ("0", "1"):
+                constant.append(register)
+            else:
+                read.append(register)
+                problems.append(f"{side.label} register {register.name} has no partner and is read")
+    say(f"{len(unread)} unpaired state elements are unread, {len(constant)} constant, {len(read)} read")
+    for problem in problems[:PRINTED]:
+        say(f"problem: {problem}")
+
+    # Build the miter: shared inputs, state and macro read data, one output for each compare point
+    miter = Miter()
+    mappings = {rtl.label: {}, netlist.label: {}}
+    for port, info in rtl.ports.items():
+        if info["direction"] != "input":
+            continue
+        bits = [held[port]] * len(info["bits"]) if port in held else [miter.bit() for _ in info["bits"]]
+        if port not in held:
+            miter.port(port, "input", bits)
+        for side in (rtl, netlist):
+            mappings[side.label].update(zip(side.ports[port]["bits"], bits))
+
+    # Share each pair's state, complemented where the netlist's cell holds the complement
+    state = [miter.bit() for _ in pairs]
+    miter.port("state", "input", state)
+    for (rtl_reg, net_reg), bit in zip(pairs, state):
+        mappings[rtl.label][rtl_reg.outputs()[0]] = bit
+        inverted = None
+        for _, output, polarity in net_reg.cells:
+            if polarity and inverted is None:
+                inverted = miter.gate("$_NOT_", A=bit)
+            mappings[netlist.label][output] = inverted if polarity else bit
+
+    # Share the macros' read data
+    macro_data = []
+    for name in rtl_macros:
+        for pin, direction in rtl.cells[name]["port_directions"].items():
+            if direction == "input":
+                continue
+            for rtl_bit, net_bit in zip(rtl.cells[name]["connections"][pin], netlist.cells[name]["connections"][pin]):
+                macro_data.append(miter.bit())
+                mappings[rtl.label][rtl_bit] = mappings[netlist.label][net_bit] = macro_data[-1]
+    miter.port("macro_data", "input", macro_data)
+
+    # Free the gated clocks, which only a latch's own clock inverter reads, and unpaired state
+    gated = {}
+    for side in (rtl, netlist):
+        for name, cell in side.cells.items():
+            if side.kind(cell) == "clock gate":
+                gated.setdefault(name, miter.bit())
+                mappings[side.label][cell["connections"]["GCLK"][0]] = gated[name]
+    miter.port("gated_clocks", "input", list(gated.values()))
+    free = []
+    for register in unread + read:
+        for output in register.outputs():
+            free.append(miter.bit())
+            mappings[register.design.label][output] = free[-1]
+    miter.port("unpaired", "input", free)
+    for register in constant:
+        for _, output, polarity in register.cells:
+            mappings[register.design.label][output] = str(int(register.data) ^ polarity)
+
+    # Copy the logic of both sides and compare
+    maps = {side.label: miter.copy(side, mappings[side.label], [n for n, c in side.cells.items()
+                                                                if side.kind(c) == "logic"])
+            for side in (rtl, netlist)}
+    names, differs = [], []
+    for (rtl_reg, net_reg), bit in zip(pairs, state):
+        names.append(("register", net_reg.name))
+        differs.append(miter.gate("$_XOR_", A=miter.next_state(maps[rtl.label], rtl_reg, bit),
+                                  B=miter.next_state(maps[netlist.label], net_reg, bit)))
+    for kind, name, rtl_bit, net_bit in points:
+        names.append((kind, name))
+        differs.append(miter.gate("$_XOR_", A=maps[rtl.label](rtl_bit), B=maps[netlist.label](net_bit)))
+    miter.port("differs", "output", differs)
+    miter.write(out / "miter.json")
+    for label, count in miter.unknown.items():
+        say(f"{count} unknown values of the {label} taken as 0")
+    say(f"built the miter of {len(pairs)} register bits and {len(points)} outputs and macro pins, "
+        f"{len(miter.cells)} cells, {elapsed()}")
+
+    # Map it to an AIG and find each compare point's output
+    run_yosys("miter", out / "miter.aig", dict(REGEQ_MITER=str(out / "miter.json"), **environment), out / "miter.log")
+    order = {}
+    for line in (out / "miter.aig.map").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "output" and fields[3] == "differs":
+            order[int(fields[1])] = int(fields[2])
+    if sorted(order.values()) != list(range(len(differs))):
+        raise Failure("the AIG does not keep every compare point")
+
+    # Prove
+    found = solve(out, len(order), args.conflicts, args.time_limit)
+    verdicts = [None] * len(differs)
+    for position, index in order.items():
+        verdicts[index] = found[position]
+
+    # Report
+    registers = verdicts[:len(pairs)]
+    others = verdicts[len(pairs):]
+    passed = registers.count("equal") == len(pairs) and others.count("equal") == len(points) and not problems
+    held_text = ", ".join(f"{k} held at {v}" for k, v in held.items())
+    lines = [
+        f"Register comparison of {args.netlist} with the RTL of {top}",
+        f"{held_text}, {', '.join(args.ignore_output) or 'no output'} not compared, "
+        f"macro read data shared, clock gates taken as enables",
+        "",
+        f"{'Register bits':<30}{'Count':>8}",
+        f"{'compared':<30}{len(pairs):>8}",
+        f"{'  proved equal':<30}{registers.count('equal'):>8}",
+        f"{'  different':<30}{registers.count('different'):>8}",
+        f"{'  undecided':<30}{registers.count('undecided'):>8}",
+        f"{'unpaired':<30}{len(unread) + len(constant) + len(read):>8}",
+        f"{'  unread':<30}{len(unread):>8}",
+        f"{'  constant':<30}{len(constant):>8}",
+        f"{'  read':<30}{len(read):>8}",
+        "",
+        f"{'Outputs and macro pins':<30}{'Count':>8}",
+        f"{'compared':<30}{len(points):>8}",
+        f"{'  proved equal':<30}{others.count('equal'):>8}",
+        f"{'  different':<30}{others.count('different'):>8}",
+        f"{'  undecided':<30}{others.count('undecided'):>8}",
+        "",
+    ]
+    lines += [f"unknown RTL values taken as 0: {miter.unknown[rtl.label]}",
+              f"unknown netlist values taken as 0: {miter.unknown[netlist.label]}", ""]
+    findings = [f"{verdict} {kind} {name}" for verdict in ("different", "undecided")
+                for (kind, name), result in zip(names, verdicts) if result == verdict]
+    findings += [f"problem: {problem}" for problem in problems]
+    lines += findings
+    lines += [f"unread {r.design.label} {r.described()}: no path to a compared register, output or macro pin"
+              for r in unread]
+    lines += [f"constant {r.design.label} {r.described()}: its next state is {r.data}, so it is taken as {r.data}"
+              for r in constant]
+    lines += ["", "PASS" if passed else "FAIL"]
+    (out / "report.txt").write_text("\n".join(lines) + "\n")
+
+    for finding in findings[:PRINTED]:
+        say(finding)
+    if len(findings) > PRINTED:
+        say(f"{len(findings) - PRINTED} more in the report")
+    say(f"report in {out / 'report.txt'}")
+    summary = (f"{registers.count('equal')} of {len(pairs)} register bits proved equal, "
+               f"{registers.count('different')} different, {registers.count('undecided')} undecided, "
+               f"{len(unread) + len(constant)} unpaired and unread or constant, {len(read)} unpaired and read, "
+               f"{others.count('equal')} of {len(points)} outputs and macro pins equal, {elapsed()}")
+    print(f"register-equivalence: {'PASS' if passed else 'FAIL'} {summary}", flush=True)
+    return 0 if passed else 1
+
+
+# Bad netlist
+
+def invert_data(args):
+    text = Path(args.netlist).read_text()
+    pattern = re.compile(r"^( *)\w+ +\\" + re.escape(args.register) + r"\$_[A-Z0-9_]+ +\((.*?)\);", re.M | re.S)
+    matches = list(pattern.finditer(text))
+    if len(matches) != 1:
+        raise Failure(f"{len(matches)} flip-flops named {args.register} in {args.netlist}")
+    match = matches[0]
+    data = re.search(r"\.D\((.*?)\)", match[2], re.S)
+    if not data:
+        raise Failure(f"{args.register} has no D pin")
+
+    # Insert an inverter in front of D
+    indent = match[1]
+    inverter = (f"{indent}wire regeq_inverted_d;\n"
+                f"{indent}{args.inverter} regeq_invert (.A({data[1]}), .Y(regeq_inverted_d));\n")
+    cell = match[0].replace(data[0], ".D(regeq_inverted_d)")
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text[:match.start()] + inverter + cell + text[match.end():])
+    say(f"wrote {args.output} with the D input of {args.register} inverted")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a netlist with the RTL register by register")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    run = commands.add_parser("compare", help="compare a netlist with the RTL")
+    run.add_argument("--netlist", required=True)
+    run.add_argument("--design", default="design.json")
+    run.add_argument("--out", required=True)
+    run.add_argument("--macro-lib", required=True)
+    run.add_argument("--sequential-libs", nargs="+", required=True)
+    run.add_argument("--combinational-libs", nargs="+", required=True)
+    run.add_argument("--hold", nargs="*", default=[], help="input held at a value, as PORT=VALUE")
+    run.add_argument("--ignore-output", nargs="*", default=[])
+    run.add_argument("--jobs", type=int, default=2, help="processes at once")
+    run.add_argument("--conflicts", type=int, default=1000000, help="conflict limit of each remaining compare point")
+    run.add_argument("--time-limit", type=int, default=600, help="seconds for each solver run")
+
+    invert = commands.add_parser("invert-data", help="copy a netlist with one flip-flop's D input inverted")
+    invert.add_argument("--netlist", required=True)
+    invert.add_argument("--register", required=True)
+    invert.add_argument("--inverter", required=True)
+    invert.add_argument("--output", required=True)
+
+    args = parser.parse_args()
+    try:
+        return compare(args) if args.command == "compare" else invert_data(args)
+    except Failure as failure:
+        message, details = str(failure), failure.details
+    except Exception as error:
+        message, details = f"the comparison stopped: {type(error).__name__}: {error}", []
+    for line in details:
+        print(line)
+    if args.command == "compare":
+        Path(args.out).mkdir(parents=True, exist_ok=True)
+        (Path(args.out) / "report.txt").write_text(f"Register comparison of {args.netlist} with the RTL\n\n"
+                                                   f"FAIL {message}\n")
+    print(f"register-equivalence: FAIL {message}", flush=True)
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
