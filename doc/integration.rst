@@ -44,11 +44,13 @@ Views
    * - Parasitics
      - ``lce_slow.spef``, ``lce_fast.spef``
      - ``make view-spef``
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout with the platform's wire and via resistances
    * - Constraints
-     - ``lce_func.sdc``, ``lce_shift.sdc``
+     - ``lce_func_ss.sdc``, ``lce_func_tt.sdc``, ``lce_func_ff.sdc``, ``lce_shift_ss.sdc``, ``lce_shift_tt.sdc``,
+       ``lce_shift_ff.sdc``
      - ``make view-sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode at SS, TT and FF as plain SDC, with the reference pin of
+       each port budget written out
    * - Pin order
      - ``pins.txt``
      - ``make view-pins``
@@ -71,8 +73,39 @@ Each Liberty model is written in a session that has only its own corner's librar
 fast model carries the fast clock-to-output. The constraints read for it leave out ``set_driving_cell``, which would
 otherwise add the driving cell's delay on the clock port to every arc.
 
-The kit's extraction rules hold a single model, so the two SPEF files are equal. Sign-off extracts its own parasitics
-at maximum and minimum RC for the slow and the fast corner.
+OpenROAD extracts the SPEF views from the final DEF with the platform's RC settings, via resistances included, because
+the router's own extraction ignores via resistance. The kit's extraction rules hold a single model, so the two SPEF files
+are equal.
+
+Use the constraint views in ``build/views/`` for a top-level integration, and the files in ``constraints/`` for the
+block's own sign-off. The files in ``constraints/`` budget each port from the register clock pin nearest the mean clock
+arrival, which a helper of the sign-off command finds once the clock tree is built. They keep the helper because the
+sign-off command uses it, so they load only where the sign-off command is installed. ``make view-sdc`` sources them on
+the final layout once for each mode and corner, in a session that has only that corner's libraries and parasitics
+loaded, as sign-off does. The pin that the helper gives each clock is then written into every port delay of that
+corner's view. The views contain no ``source``, no procedure and no test of the clock tree, and they propagate the
+clocks.
+
+There is one constraint view for each corner because the register clock pin nearest the mean arrival is not the same
+at SS, TT and FF. The cells and wires of the clock tree scale differently between corners, so the order of the
+arrivals at the registers changes. A top-level scenario loads the view of its own mode and corner, for example
+``lce_func_tt.sdc`` for functional timing at TT. The first line of each view names its mode and corner, and the make
+target, constraint file and database that wrote it.
+
+The check of each constraint view reads it in OpenSTA with the final netlist, the slow SPEF view (the fast one at FF),
+the kit's Liberty of its corner and the macro model, and nothing else. At that corner the worst setup and hold slack
+must each be within 1 ps of the figures of the last ``make signoff``, so you build the constraint views after a
+sign-off run on the same layout. The check fails if the report of that run doesn't list the final DEF with the SHA-256
+that the file has now, if the first line of the view names another mode or corner, or if reading the view gives a
+warning or an error.
+
+In shift mode ``scan_en`` holds every clock gate open through its SE pin. The kit's Liberty gives the clock gate's arc
+from CLK to GCLK the condition ``(ENA) + (!ENA * SE)``, and with ``scan_en`` at 1 OpenSTA then passes no rising edge
+through the gate, so the flip-flops behind it are left untimed. The shift check therefore reads a copy of the kit's SEQ
+libraries in which the clock gates' arcs from CLK to GCLK have no condition, written by
+``scripts/clock_gate_liberty.tcl``. Sign-off times the shift mode without that condition too. If you time the shift
+mode at the top with the block's netlist, make the same change to the clock gate cells of your libraries. The
+functional check reads the kit's Liberty unchanged.
 
 Timing model
 ------------

@@ -9,12 +9,14 @@ VIEWS_DIR = build/views
 CELL_MIX_DIR = build/cell-mix
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
 
 SHIFT_SDC = constraints/lce_shift.sdc
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,lce.gds lce.lef lce_slow.lib lce_fast.lib lce_shift_slow.lib lce_shift_fast.lib \
-	lce.v lce_slow.spef lce_fast.spef lce_func.sdc lce_shift.sdc pins.txt scan_chains.txt grid.txt)
+	lce.v lce_slow.spef lce_fast.spef lce_func_ss.sdc lce_func_tt.sdc lce_func_ff.sdc lce_shift_ss.sdc lce_shift_tt.sdc \
+	lce_shift_ff.sdc pins.txt scan_chains.txt grid.txt)
 
 # Ask the flow for a setting, so that the views use its libraries and rules
 flow_setting = $(shell $(FLOW) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -26,6 +28,8 @@ VIEW_RC_MODEL_slow = 0
 VIEW_RC_MODEL_fast = 0
 
 WRITE_VIEW = VIEW_DB=$(patsubst $(CURDIR)/%,%,$(FINAL_DB)) VIEW_THREADS=$(PNR_THREADS) $(PNR_EXE) -exit -no_splash scripts/write_views.tcl
+WRITE_DEF_VIEW = VIEW_DB=$(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) VIEW_THREADS=$(PNR_THREADS) openroad -exit -no_splash \
+	scripts/write_views.tcl
 CHECK_VIEW = tclsh scripts/check_views.tcl
 
 .PHONY: views view-gds view-lef view-liberty view-lib-slow view-lib-fast view-lib-shift-slow view-lib-shift-fast \
@@ -46,13 +50,13 @@ view-lib-shift-fast: $(VIEWS_DIR)/lce_shift_fast.lib
 view-liberty: view-lib-slow view-lib-fast view-lib-shift-slow view-lib-shift-fast
 view-netlist: $(VIEWS_DIR)/lce.v
 view-spef: $(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef
-view-sdc: $(VIEWS_DIR)/lce_func.sdc $(VIEWS_DIR)/lce_shift.sdc
+view-sdc: $(filter %.sdc,$(VIEW_FILES))
 view-pins: $(VIEWS_DIR)/pins.txt
 view-scan: $(VIEWS_DIR)/scan_chains.txt
 view-grid: $(VIEWS_DIR)/grid.txt
 
-# Final stage writes the database with the GDS
-$(FINAL_DB): $(FINAL_GDS)
+# Final stage writes the database and the DEF with the GDS
+$(FINAL_DB) $(FINAL_DEF): $(FINAL_GDS)
 
 # Move a view that fails its check aside, so that make doesn't take it as built
 $(VIEWS_DIR)/lce.gds: $(FINAL_GDS) scripts/check_views.tcl
@@ -68,10 +72,14 @@ $(VIEWS_DIR)/lce.v: $(FINAL_DB) scripts/write_views.tcl scripts/check_views.tcl 
 	VIEW=netlist VIEW_OUTPUT=$@ $(WRITE_VIEW) || { rm -f $@; exit 1; }
 	$(CHECK_VIEW) netlist $@ || { mv $@ $@.rejected; exit 1; }
 
-$(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef: $(VIEWS_DIR)/lce_%.spef: $(FINAL_DB) scripts/write_views.tcl \
+# The router's extraction ignores via resistance, so OpenROAD writes this view
+# from the final DEF with the platform's RC settings, as sign-off extracts
+$(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef: $(VIEWS_DIR)/lce_%.spef: $(FINAL_DEF) scripts/write_views.tcl \
 		scripts/check_views.tcl
 	VIEW=spef VIEW_CORNER=$* VIEW_RC_MODEL=$(VIEW_RC_MODEL_$*) VIEW_RULES="$(call flow_setting,RCX_RULES)" \
-		VIEW_OUTPUT=$@ $(WRITE_VIEW) || { rm -f $@; exit 1; }
+		VIEW_RC="$(call flow_setting,SET_RC_TCL)" VIEW_LIBS="$(call flow_setting,$(VIEW_LIB_SETTING_$*))" \
+		VIEW_LEFS="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+		VIEW_OUTPUT=$@ $(WRITE_DEF_VIEW) || { rm -f $@; exit 1; }
 	$(CHECK_VIEW) spef $@ || { mv $@ $@.rejected; exit 1; }
 
 # Each corner is written in a process of its own
@@ -109,9 +117,59 @@ $(VIEWS_DIR)/grid.txt: $(FINAL_DB) scripts/write_views.tcl scripts/check_views.t
 		VIEW_OUTPUT=$@ $(WRITE_VIEW) || { rm -f $@; exit 1; }
 	$(CHECK_VIEW) grid $@ || { mv $@ $@.rejected; exit 1; }
 
-$(VIEWS_DIR)/lce_func.sdc $(VIEWS_DIR)/lce_shift.sdc: $(VIEWS_DIR)/lce_%.sdc: constraints/lce_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Constraint views, one for each mode and corner, with the reference pin of
+# each port budget written out
+SIGNOFF_REPORT = build/signoff/lce/report.json
+STA_THREADS ?= 4
+SDC_CORNER_NAME_ss = SS
+SDC_CORNER_NAME_tt = TT
+SDC_CORNER_NAME_ff = FF
+VIEW_SDC_LIBS_ss = $(call flow_setting,SLOW_LIB_FILES)
+VIEW_SDC_LIBS_tt = $(call flow_setting,TC_NLDM_LIB_FILES) $(MACRO_LIB)
+VIEW_SDC_LIBS_ff = $(call flow_setting,FAST_LIB_FILES)
+
+# TT has no parasitics view, and the single extraction model lets the slow one serve
+VIEW_SDC_SPEF_ss = $(VIEWS_DIR)/lce_slow.spef
+VIEW_SDC_SPEF_tt = $(VIEWS_DIR)/lce_slow.spef
+VIEW_SDC_SPEF_ff = $(VIEWS_DIR)/lce_fast.spef
+
+# With scan_en high the kit's condition on the clock gate's CLK to GCLK arc
+# lets no rising edge through, so the shift check reads copies of the SEQ
+# libraries without it
+GATE_LIB_DIR = $(VIEWS_DIR)/work/clock-gate-lib
+seq_libs = $(foreach library,$(1),$(if $(findstring _SEQ_,$(notdir $(library))),$(library)))
+gate_libs = $(foreach library,$(1),$(if $(findstring _SEQ_,$(notdir $(library))),$(GATE_LIB_DIR)/$(notdir \
+	$(library:.gz=)),$(library)))
+check_libs_func = $(VIEW_SDC_LIBS_$(1))
+check_libs_shift = $(call gate_libs,$(VIEW_SDC_LIBS_$(1)))
+
+CHECK_SDC_VIEW = sta -no_splash -exit -threads $(STA_THREADS) scripts/check_sdc_view.tcl
+
+# Arguments: mode, corner, output
+write_sdc_view = VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(SDC_CORNER_NAME_$(2)) VIEW_LIBS="$(VIEW_SDC_LIBS_$(2))" \
+	VIEW_SPEF=$(VIEW_SDC_SPEF_$(2)) VIEW_SDC=constraints/lce_$(1).sdc VIEW_OUTPUT=$(3) $(WRITE_VIEW)
+
+# Arguments: mode, corner, view
+check_sdc_view = SDC_VIEW=$(3) SDC_MODE=$(1) SDC_CORNER=$(SDC_CORNER_NAME_$(2)) \
+	SDC_LIBS="$(call check_libs_$(1),$(2))" SDC_NETLIST=$(VIEWS_DIR)/lce.v SDC_SPEF=$(VIEW_SDC_SPEF_$(2)) \
+	SDC_DEF=$(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) SDC_REPORT=$(SIGNOFF_REPORT) $(CHECK_SDC_VIEW)
+
+SDC_FUNC_VIEWS = $(addprefix $(VIEWS_DIR)/lce_func_,ss.sdc tt.sdc ff.sdc)
+SDC_SHIFT_VIEWS = $(addprefix $(VIEWS_DIR)/lce_shift_,ss.sdc tt.sdc ff.sdc)
+SDC_VIEW_INPUTS = $(FINAL_DB) $(FINAL_DEF) $(VIEWS_DIR)/lce.v $(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef \
+	$(MACRO_LIB) scripts/write_views.tcl scripts/check_views.tcl scripts/check_sdc_view.tcl
+
+# The check compares with the last sign-off run, which must be of this layout
+$(SDC_FUNC_VIEWS): $(VIEWS_DIR)/lce_func_%.sdc: constraints/lce_func.sdc $(SDC_VIEW_INPUTS)
+	$(call write_sdc_view,func,$*,$@) || { rm -f $@; exit 1; }
+	$(call check_sdc_view,func,$*,$@) || { mv $@ $@.rejected; exit 1; }
+
+$(SDC_SHIFT_VIEWS): $(VIEWS_DIR)/lce_shift_%.sdc: constraints/lce_shift.sdc $(SDC_VIEW_INPUTS) \
+		scripts/clock_gate_liberty.tcl
+	$(call write_sdc_view,shift,$*,$@) || { rm -f $@; exit 1; }
+	tclsh scripts/clock_gate_liberty.tcl $(GATE_LIB_DIR) $(call seq_libs,$(VIEW_SDC_LIBS_$*)) || \
+		{ mv $@ $@.rejected; exit 1; }
+	$(call check_sdc_view,shift,$*,$@) || { mv $@ $@.rejected; exit 1; }
 
 $(VIEWS_DIR)/pins.txt: flow/pins.txt
 	mkdir -p $(VIEWS_DIR)
@@ -119,7 +177,9 @@ $(VIEWS_DIR)/pins.txt: flow/pins.txt
 
 # Show the view checks failing on a bad abstract, a fast model that carries
 # the slow clock-to-output, a shift model without scan arcs, a short chain
-# file, a grid with a bump off its straps, and bumps that miss current
+# file, a grid with a bump off its straps, bumps that miss current, a
+# constraint view that still sources the port budget helper, and a TT
+# constraint view given to the check at SS
 views-check-fails:
 	@mkdir -p $(VIEWS_DIR)
 	@if $(CHECK_VIEW) lef tests/cases/views_bad.lef > $(VIEWS_DIR)/check_fails_lef.log 2>&1; then \
@@ -147,7 +207,16 @@ views-check-fails:
 		> $(VIEWS_DIR)/check_fails_bumps.log 2>&1; then \
 		echo "views-check-fails: the bump currents passed with most of the current missing"; exit 1; fi
 	@grep "FAIL VDD bumps bring 10.000 mA, the run's 47.2 mW at 0.70 V draw 67.429 mA" $(VIEWS_DIR)/check_fails_bumps.log
-	@echo "views-check-fails: the checks reject all six bad inputs, as they should"
+	@if SDC_VIEW=tests/cases/views_sourced.sdc $(CHECK_SDC_VIEW) > $(VIEWS_DIR)/check_fails_sdc.log 2>&1; then \
+		echo "views-check-fails: the check passed a constraint view that sources a file"; exit 1; fi
+	@grep "FAIL line 9 sources /opt/signoff/sdc.tcl" $(VIEWS_DIR)/check_fails_sdc.log
+	@grep "FAIL tests/cases/views_sourced.sdc fails the text test, so it is not read" $(VIEWS_DIR)/check_fails_sdc.log
+	@if SDC_VIEW=tests/cases/views_tt_at_ss.sdc SDC_MODE=func SDC_CORNER=SS $(CHECK_SDC_VIEW) \
+		> $(VIEWS_DIR)/check_fails_sdc_corner.log 2>&1; then \
+		echo "views-check-fails: the check timed a TT constraint view at SS"; exit 1; fi
+	@grep "FAIL .* is for the functional mode at TT, and the check was asked for func at SS" \
+		$(VIEWS_DIR)/check_fails_sdc_corner.log
+	@echo "views-check-fails: the checks reject all eight bad inputs, as they should"
 
 # SLVT share and utilization of the final layout
 cell-mix: $(FINAL_DB) scripts/cell_mix.tcl

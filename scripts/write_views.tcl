@@ -55,6 +55,107 @@ proc toml_number {path name} {
     return $value
 }
 
+proc read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Remove the indent that all lines of a block share
+proc dedent {text} {
+    set lines [split $text "\n"]
+    set indent ""
+    foreach line $lines {
+        if {[string trim $line] == ""} {
+            continue
+        }
+        regexp {^\s*} $line lead
+        if {$indent == "" || [string length $lead] < $indent} {
+            set indent [string length $lead]
+        }
+    }
+    return [join [lmap line $lines {string range $line $indent end}] "\n"]
+}
+
+# Rewrite constraint commands as plain SDC. A variable is written out where
+# it is used, and a condition gives way to its body when it holds on this
+# layout, or is dropped with it
+proc plain_sdc {text} {
+    global budgets values
+    set lines {}
+    set command ""
+    foreach line [split $text "\n"] {
+
+        # Keep comments and blank lines
+        if {$command == "" && [regexp {^\s*(#|$)} $line]} {
+            lappend lines $line
+            continue
+        }
+
+        append command $line
+        if {![info complete $command]} {
+            append command "\n"
+            continue
+        }
+        set whole $command
+        set current [string trim $command]
+        set command ""
+
+        # Drop the helper and the variables
+        if {[regexp {^source\s+(\S+)$} $current -> path]} {
+            if {![file isfile $path] || ![regexp -line {^\s*proc\s+at_mean_arrival\M} [read_text $path]]} {
+                fail "the constraints source $path, which the view can't carry"
+            }
+            lappend lines "# Each reference pin below is the register clock pin nearest the mean" \
+                "# arrival of its clock at this corner on the routed layout"
+            continue
+        }
+        if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $current -> name clock]} {
+            continue
+        }
+        if {[regexp {^set\s+(\w+)\s+(\[get_\w+\s[^\n]*\]|[\w.]+)$} $current -> name value]} {
+            dict set values $name $value
+            continue
+        }
+
+        # Keep the body of a condition that holds on the routed layout
+        if {[regexp {^if\s} $current]} {
+            if {![string is list $current] || [llength $current] != 3} {
+                fail "only a plain if can be resolved, not '[lindex [split $current "\n"] 0]'"
+            }
+            lassign $current - condition body
+            if {[uplevel #0 [list expr $condition]]} {
+                lappend lines {*}[plain_sdc [dedent [string trim $body "\n"]]]
+            } else {
+                puts "write_views: '$condition' is false on this layout, so its commands are left out"
+            }
+            continue
+        }
+
+        # Write out each variable in place
+        set names [regexp -all -inline {(?:^|[\s\[])(?:\{\*\})?\$(\w+)} $current]
+        set replacements {}
+        foreach {match name} $names {
+            if {[dict exists $budgets $name]} {
+                lappend replacements "\{*\}\$$name" [dict get $budgets $name]
+            } elseif {[dict exists $values $name]} {
+                lappend replacements "\$$name" [dict get $values $name]
+            } else {
+                fail "the constraints use \$$name, which the view can't resolve: $current"
+            }
+        }
+        set replacements [lsort -stride 2 -decreasing -command {apply {{a b} {
+            expr {[string length $a] - [string length $b]}}}} $replacements]
+        set written [string map $replacements $whole]
+        if {[regexp {\$\w} [regsub -all {\[get_pins \{[^\}]*\}\]} $written {}]]} {
+            fail "a variable is left in '$written'"
+        }
+        lappend lines $written
+    }
+    return $lines
+}
+
 # Check the common inputs
 set view [setting VIEW]
 set database [setting VIEW_DB]
@@ -106,8 +207,36 @@ switch -- $view {
         set corner [setting VIEW_CORNER]
         set rules [setting VIEW_RULES]
         set model [setting VIEW_RC_MODEL]
+        set lefs [setting VIEW_LEFS]
+        set libraries [setting VIEW_LIBS]
+        set rc_settings [setting VIEW_RC]
         need_file $rules "extraction rules"
-        read_db $database
+        need_file $rc_settings "RC settings"
+
+        # Read the layout as DEF, with the corner's libraries for the units of the RC settings
+        foreach lef $lefs {
+            need_file $lef "LEF"
+            read_lef $lef
+        }
+        suppress_message STA 1212
+        foreach library $libraries {
+            need_file $library "cell library"
+            read_liberty $library
+        }
+        read_def $database
+
+        # Give the cut layers the platform's via resistances
+        source $rc_settings
+        set cuts {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] == "CUT" && [$layer getResistance] > 0} {
+                lappend cuts "[$layer getName] [format %.1f [$layer getResistance]]"
+            }
+        }
+        if {[llength $cuts] == 0} {
+            fail "$rc_settings gives no cut layer a resistance"
+        }
+        puts "write_views: via resistances from $rc_settings, in ohms: [join $cuts {, }]"
 
         # Extract with the corner's model
         puts "write_views: extracting $database for the $corner corner, model $model of $rules"
@@ -169,6 +298,71 @@ switch -- $view {
 
         # Name the library after the file, so that each mode's models differ
         write_timing_model -library_name [file rootname [file tail $output]] -cell_name lce $output
+    }
+
+    sdc {
+        set mode [setting VIEW_MODE]
+        set corner [setting VIEW_CORNER]
+        set constraints [setting VIEW_SDC]
+        set libraries [setting VIEW_LIBS]
+        set parasitics [setting VIEW_SPEF]
+        set mode_names {func Functional shift "Scan shift"}
+        if {![dict exists $mode_names $mode]} {
+            fail "VIEW_MODE is $mode, not func or shift"
+        }
+        if {$corner ni {SS TT FF}} {
+            fail "VIEW_CORNER is $corner, not SS, TT or FF"
+        }
+        need_file $constraints "constraints"
+        need_file $parasitics "parasitics"
+
+        # Load only this corner, because sign-off resolves each corner's
+        # reference pins in a session of its own
+        foreach library $libraries {
+            need_file $library "cell library"
+            read_liberty $library
+        }
+        puts "write_views: [llength $libraries] libraries of the $corner corner"
+        read_db $database
+        read_spef $parasitics
+        puts "write_views: parasitics of $corner from $parasitics"
+
+        # Find the budgets that the helper resolves
+        set text [read_text $constraints]
+        set calls [regexp -all -line {at_mean_arrival} $text]
+        set budget_clocks [dict create]
+        foreach {all name clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
+            dict set budget_clocks $name $clock
+        }
+        if {[dict size $budget_clocks] != $calls} {
+            fail "$constraints calls at_mean_arrival $calls times, [dict size $budget_clocks] of them as 'set NAME \[at_mean_arrival CLOCK\]'"
+        }
+
+        # Read the constraints with the routed clock tree
+        set ::clock_tree_built 1
+        uplevel #0 [list source $constraints]
+
+        # Take each reference pin as the constraints got it
+        set budgets [dict create]
+        dict for {name clock} $budget_clocks {
+            set words [set ::$name]
+            if {[llength $words] != 4 || [lindex $words 0] != "-clock" || [lindex $words 1] != $clock
+                || [lindex $words 2] != "-reference_pin"} {
+                fail "at_mean_arrival $clock gives '$words', not -clock $clock -reference_pin PIN"
+            }
+            set pin [get_full_name [lindex $words 3]]
+            dict set budgets $name "-clock $clock -reference_pin \[get_pins \{$pin\}\]"
+            puts "write_views: $clock counts from $pin at $corner"
+        }
+
+        # Write the constraints out as plain SDC
+        set values [dict create]
+        set lines [plain_sdc $text]
+        set channel [open $output w]
+        puts $channel "# [dict get $mode_names $mode] mode at $corner, generated by make view-sdc from $constraints and $database"
+        puts $channel ""
+        puts -nonewline $channel [join $lines "\n"]
+        close $channel
     }
 
     grid {
@@ -419,7 +613,7 @@ switch -- $view {
     }
 
     default {
-        fail "VIEW is $view, not grid, lef, liberty, netlist or spef"
+        fail "VIEW is $view, not grid, lef, liberty, netlist, sdc or spef"
     }
 }
 
