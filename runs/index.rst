@@ -170,3 +170,14 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +9.4 (FF)
      - 0
      - 0
+   * - ``r14-release-1.0.1``
+     - ``3a673b5``
+     - sign-off, OPEN (rtl, tool fault), release 1.0.1 from a fresh clone
+     - 54,264 (placed)
+     - 8,006
+     - 54.8%
+     - +85.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
