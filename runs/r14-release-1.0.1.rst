@@ -28,7 +28,7 @@ Without the ``[[retimed]]`` entry the rtl check fails with::
    u_cmp_match.decide_group_full[2][2], u_cmp_match.decide_group_full[3][1], u_cmp_match.decide_group_full[3][2],
    u_cmp_match.decide_group_upper2[2][1] and 355 more
 
-All 360 lie in the matcher. The case was worked through by hand on ``decide_group_full`` (``logic [4][4]``), whose
+All 360 lie in the matcher. The case was worked through by hand on ``logic decide_group_full [4][4]``, whose
 element ``[i][q]`` is ``(q < i) & (word i == word q)``, so it can be non-zero only for q < i.
 
 - In the netlist, register ``decide_group_full[2][2]`` has a D input that depends on nothing but ``compare_valid`` and
@@ -38,8 +38,9 @@ element ``[i][q]`` is ``(q < i) & (word i == word q)``, so it can be non-zero on
 - The check lists ``[2][1]``, ``[2][2]``, ``[3][1]`` and ``[3][2]`` as different and proves ``[i][0]`` and the
   constant ones. The pattern fits a pairing of the netlist's ``[i][k]`` with the RTL's ``[i][3-k]``, where the
   elements of column 3 are constant and unread, so ``[i][0]`` finds its partner another way.
-- Yosys with ``read_slang`` stores element ``k`` of an unpacked ``[4]`` row at bit ``3-k`` of the row's word, so a
-  pairing that takes the last index as a bit number reverses each row.
+- Yosys with ``read_slang`` stores element ``k`` of an unpacked ``[4]`` row at bit ``3-k`` of the row's word. A
+  pairing that took the last index as a bit number would reverse each row, which fits. The check's own code was not
+  read, so this is the likely mechanism, not a shown one.
 - ``push_base[0]``, ``stored_pushed[2]``, ``stored_number[3]``, ``select_pushed[2]`` and ``grp_index`` follow from that:
   they depend on ``pushed[2]``, which reads ``decide_group_full[2][0]`` and ``[2][1]``. ``pushed[3]`` reads
   ``[3][0]`` to ``[3][2]`` through an OR, which a swap of 1 and 2 leaves alone, so it is proved.
@@ -55,10 +56,10 @@ once with the netlist as written, and once with the names of its twelve two-dime
            pass registers: 1364 of 1364 registers' next states proved equal to the RTL
 
 A netlist that is wrong by the RTL passes, and the right one fails, so the check's pairing is at fault, not the RTL or
-synthesis. Smaller cases did not show it. Eight small modules with 2 x 2 to 4 x 4 arrays, loaded element by element or row by
-row, with and without an enable, a clock gate, a mask stage and a priority pick (4 to 61 registers), all passed. One of
-them (27 registers) passed with its names reversed too, so in designs that small the check pairs these registers by
-function and the names don't matter. The reduction stopped at the matcher.
+synthesis. Smaller cases did not show it. Eight small modules with 2 x 2 to 4 x 4 arrays, loaded element by element
+or row by row, with and without an enable, a clock gate, a mask stage and a priority pick (4 to 61 registers), all
+passed. One of them (27 registers) passed with its names reversed too, so in designs that small the check pairs these
+registers by function and the names don't matter. The reduction stopped at the matcher.
 
 The ``[[retimed]]`` entry is removed, because synthesis moves none of the matcher's registers. ``signoff/pending`` has
 one row, ``lce:rtl:registers``, whose reason starts with ``tool:`` and names this case. ``make register-equivalence``
