@@ -13,13 +13,37 @@ include tests/rtl_pairing.mk
 
 .DEFAULT_GOAL := ci
 
+# Speed grades
+# Each sign-off configuration gives its grade's mclk period in ps as
+# mclk_period: lce is the 800 MHz grade, lce_900 the DDR5-7200 grade. One
+# layout serves both. Synthesis and layout close it at the faster grade's
+# period, and sign-off judges it at both. The constraints read the period
+# from LCE_MCLK_PERIOD
+GRADES = lce lce_900
+grade_period = $(strip $(shell sed -n 's/^mclk_period *= *"\([0-9.]*\)".*/\1/p' signoff/$(1).toml))
+LAYOUT_GRADE = lce_900
+LAYOUT_MCLK_PERIOD := $(call grade_period,$(LAYOUT_GRADE))
+ifeq ($(LAYOUT_MCLK_PERIOD),)
+$(error signoff/$(LAYOUT_GRADE).toml gives no mclk_period)
+endif
+export LCE_MCLK_PERIOD ?= $(LAYOUT_MCLK_PERIOD)
+
+# Design description of each grade: lce's is design.json, and a faster
+# grade's is written from it with its own mclk period, so that the bench's
+# workload and the power and IR checks run at that grade's clock
+grade_design = $(if $(filter lce,$(1)),design.json,build/grades/$(1)/design.json)
+
+build/grades/%/design.json: design.json signoff/%.toml scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json mclk $$(echo "$(call grade_period,$*)" | awk '{ print $$1 / 1000 }') $@
+
 # Inputs of layout
 SYNTH_NETLIST ?= build/synth/lce.v
 FUNC_SDC ?= constraints/lce_func.sdc
 MACRO_LIB ?= build/macro/fakeregfile_128x64.lib
 
 # Flow folders
-FLOW_WORK = $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lce/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/lce/base
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -35,12 +59,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LCE_MACRO_LIB=$(CURDIR)/$(MACRO_LIB) \
 	$(PNR_MAKE_ARGS)
 
-.PHONY: floorplan place place-netlist cts route final early check-floorplan check-floorplan-fails picture pins \
+.PHONY: floorplan place place-netlist cts route final early early-900 bench-900 check-floorplan check-floorplan-fails picture pins \
 	power-sources clean-flow ci bench scan-shift-placed signoff signoff-scripts
 
 # Checks of every landing
-CI_STEPS = bench bench-depth8 reset-check place check-floorplan check-floorplan-fails place-equivalence \
-	scan-shift-placed views-check-fails cell-mix-fails freeze-utilization early
+CI_STEPS = bench bench-900 bench-depth8 reset-check place check-floorplan check-floorplan-fails place-equivalence \
+	scan-shift-placed views-check-fails cell-mix-fails freeze-utilization early early-900
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -49,9 +73,13 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Specification lock, design description, bench, coverage and mutants
+# Specification lock, design description, bench, coverage and mutants, at
+# each grade's clock
 bench:
 	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants --out build/so-bench
+
+bench-900: $(call grade_design,lce_900)
+	signoff run signoff/lce_900.toml --only lock,design,bench,coverage,mutants --out build/so-bench-900
 
 place-equivalence: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
@@ -116,9 +144,12 @@ final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(FLOW) do-final do-gds
 
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, at each grade
 early: $(PLACED_DEF)
 	signoff run signoff/lce.toml --early $(PLACED_DEF) --out build/so-early
+
+early-900: $(PLACED_DEF) $(call grade_design,lce_900)
+	signoff run signoff/lce_900.toml --early $(PLACED_DEF) --out build/so-early-900
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
@@ -144,7 +175,7 @@ doc/layout.png: $(PLACED_DEF) scripts/picture.tcl
 
 # Bump feed points for sign-off
 power-sources:
-	tclsh flow/power_sources.tcl signoff/lce.toml
+	tclsh flow/power_sources.tcl signoff/lce_common.toml
 
 # Pin order
 pins:
@@ -153,21 +184,26 @@ pins:
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# Whole sign-off of the routed design, then the checks that the sign-off
-# command leaves to the project; every step runs even when one before fails
+# Whole sign-off of the routed design at each grade, then the checks that
+# the sign-off command leaves to the project; every step runs even when one
+# before fails. The views and the IR reports follow each grade's run; the
+# other checks judge the layout, the netlist or the chains, which are the
+# same at both grades
 SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir \
 	register-equivalence register-equivalence-fails
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
 	@failed=""; \
-	signoff run signoff/lce.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off:$$grade"; \
+	done; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and $(words $(SIGNOFF_SCRIPTS)) project checks ran; see the verdict above"
+	echo "signoff: the sign-off command at $(words $(GRADES)) grades and $(words $(SIGNOFF_SCRIPTS)) project checks ran; see the verdicts above"
 
 # The project's own checks alone, on the layout as built
 signoff-scripts:

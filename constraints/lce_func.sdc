@@ -1,7 +1,16 @@
 # Cattolica-LCE functional mode
 
+# The main clock's period in ps is a value of the configuration: sign-off
+# gives it as a mode variable, which also sets the environment, and synthesis
+# and layout take it from the environment. The 800 MHz grade has 1250, the
+# DDR5-7200 grade 1111. Every bound below that is one mclk period reads it
+if {![info exists ::env(LCE_MCLK_PERIOD)] || ![string is double -strict $::env(LCE_MCLK_PERIOD)]} {
+    error "lce_func.sdc: LCE_MCLK_PERIOD, the mclk period in ps, is not set to a number"
+}
+set mclk_period $::env(LCE_MCLK_PERIOD)
+
 # Create clocks
-create_clock -name mclk -period 1250 [get_ports mclk]
+create_clock -name mclk -period $mclk_period [get_ports mclk]
 create_clock -name rclk -period 8000 [get_ports rclk]
 if {[info exists clock_tree_built] && $clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -68,16 +77,16 @@ if {[llength [get_cells -quiet -filter {ref_name =~ SDFH*} *]]} {
     # Scan ports carry data only in shift mode. With scan_en held low, scan_in
     # is never captured and nothing outside reads scan_out, so they get no
     # budget here and are bounded to one mclk period instead
-    set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay $mclk_period -ignore_clock_latency -from [get_ports scan_in*]
     # Bound scan_out like scan_in, for the same reason
-    set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $mclk_period -ignore_clock_latency -to [get_ports scan_out*]
 }
 
 # Crossings between mclk and rclk go through synchronizers, or are held
 # stable by the request and acknowledge loop; bound them to one mclk period
 # so that held data arrives before its qualifier
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks rclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks mclk]
+set_max_delay $mclk_period -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks rclk]
+set_max_delay $mclk_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks mclk]
 
 # Hold is meaningless between unrelated clocks
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]
@@ -87,7 +96,7 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks mclk]
 # time them from the pin and bound them like the crossings
 set_input_delay -clock mclk 0 [get_ports mrst_n]
 set_input_delay -clock rclk 0 [get_ports rrst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {mrst_n rrst_n}]
+set_max_delay $mclk_period -ignore_clock_latency -from [get_ports {mrst_n rrst_n}]
 
 # Hold is meaningless for an asynchronous input
 set_false_path -hold -from [get_ports {mrst_n rrst_n}]

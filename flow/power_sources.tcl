@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] bump_sites.tcl]
 
-set config_file signoff/lce.toml
+set config_file signoff/lce_common.toml
 if {[llength $argv] > 0} {
     set config_file [lindex $argv 0]
 }

@@ -31,8 +31,11 @@ while {[llength $files] > 0} {
     set content [read $channel]
     close $channel
     append text $content "\n"
-    foreach {all included} [regexp -all -inline -line {^\s*include\s*=\s*"([^"]+)"} $content] {
-        lappend files [file join $root $included]
+    # include names one file, or a list of them
+    foreach {all value} [regexp -all -inline -line {^\s*include\s*=\s*(.+)$} $content] {
+        foreach {quoted included} [regexp -all -inline {"([^"]+)"} $value] {
+            lappend files [file join $root $included]
+        }
     }
 }
 

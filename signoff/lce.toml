@@ -1,83 +1,12 @@
-# Cattolica-LCE compression lane
-include = "signoff/lce.limits.toml"
+# Cattolica-LCE compression lane, 800 MHz grade
+include = ["signoff/lce.limits.toml", "signoff/lce_common.toml"]
 design = "design.json"
+
+# The mclk period of the constraints, in ps
+[vars]
+mclk_period = "1250"
 
 [files]
 synth = "build/synth/lce.v"
 def = "build/flow/results/asap7/lce/base/6_final.def"
 gds = "build/flow/results/asap7/lce/base/6_final.gds"
-
-# Functional, memory test included
-[[mode]]
-name = "func"
-sdc = ["constraints/lce_func.sdc"]
-
-# Scan shift
-[[mode]]
-name = "shift"
-sdc = ["constraints/lce_shift.sdc"]
-
-# Register files, timed from a copy of the kit Liberty without its power groups
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-lib = "build/macro/fakeregfile_128x64.lib"
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, so the chains exist only in the layout"
-
-# Rebuilt lines always have four beats
-[[allow]]
-what = "constant_output"
-names = ["hr_beats"]
-reason = "the host read stream keeps the common beat-count field, which is always 3 because every rebuilt line has four beats"
-
-# Scan lockup latch
-[[allow]]
-what = "latch"
-names = ["scan_lockup_7"]
-reason = "lockup latch between the last mclk flip-flop of chain 7 and the ring's rclk registers that end the chain, so that shift passes each bit once whatever the skew between the two clocks"
-
-# Chain 7 ends on a ring register
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-reason = "the rclk registers end chain 7, the ring node's last, so scan_out[7] comes from rclk while the functional constraints time it on mclk; with scan_en low scan_out carries no function and nothing outside reads it"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["mrst_n", "rrst_n"]
-reason = "each reset pin is asynchronous and enters a two-flop synchronizer in its own clock domain, whose output resets that domain synchronously"
-
-# Register handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.req"]
-reason = "request of the four-phase loop from mclk, taken into rclk by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack"]
-reason = "acknowledge of the four-phase loop from rclk, taken into mclk by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.snapshot_*"]
-reason = "memory-test status from mclk, loaded as the request rises and held while it is high; rclk loads it only when its synchronized request is high and its acknowledge low"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_*"]
-reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
-
-# Bumps, a feed point on each M9 strap under the pad, written by flow/power_sources.tcl (make power-sources)
-[power]
-sources.VDD = [["M9", 17.5, 25.0], ["M9", 20.0, 25.0], ["M9", 22.5, 25.0], ["M9", 25.0, 25.0], ["M9", 27.5, 25.0], ["M9", 30.0, 25.0], ["M9", 32.5, 25.0], ["M9", 117.5, 25.0], ["M9", 120.0, 25.0], ["M9", 122.5, 25.0], ["M9", 125.0, 25.0], ["M9", 127.5, 25.0], ["M9", 130.0, 25.0], ["M9", 132.5, 25.0], ["M9", 67.5, 75.0], ["M9", 70.0, 75.0], ["M9", 72.5, 75.0], ["M9", 75.0, 75.0], ["M9", 77.5, 75.0], ["M9", 80.0, 75.0], ["M9", 82.5, 75.0], ["M9", 167.5, 75.0], ["M9", 170.0, 75.0], ["M9", 172.5, 75.0], ["M9", 175.0, 75.0], ["M9", 177.5, 75.0], ["M9", 180.0, 75.0], ["M9", 182.5, 75.0]]
-sources.VSS = [["M9", 67.5, 25.0], ["M9", 70.0, 25.0], ["M9", 72.5, 25.0], ["M9", 75.0, 25.0], ["M9", 77.5, 25.0], ["M9", 80.0, 25.0], ["M9", 82.5, 25.0], ["M9", 167.5, 25.0], ["M9", 170.0, 25.0], ["M9", 172.5, 25.0], ["M9", 175.0, 25.0], ["M9", 177.5, 25.0], ["M9", 180.0, 25.0], ["M9", 182.5, 25.0], ["M9", 17.5, 75.0], ["M9", 20.0, 75.0], ["M9", 22.5, 75.0], ["M9", 25.0, 75.0], ["M9", 27.5, 75.0], ["M9", 30.0, 75.0], ["M9", 32.5, 75.0], ["M9", 117.5, 75.0], ["M9", 120.0, 75.0], ["M9", 122.5, 75.0], ["M9", 125.0, 75.0], ["M9", 127.5, 75.0], ["M9", 130.0, 75.0], ["M9", 132.5, 75.0]]
