@@ -164,7 +164,7 @@ proc read_liberty {path} {
     return $model
 }
 
-proc check_liberty {path corner {mode func}} {
+proc check_liberty {path corner {mode func} {grade lce}} {
     if {$mode ni {func shift}} {
         fail "mode '$mode' is not func or shift"
         return
@@ -177,8 +177,10 @@ proc check_liberty {path corner {mode func}} {
         pass "$path has cell lce"
     }
 
-    # Name each mode's library apart, so that a top can load both
-    set library [expr {$mode == "func" ? "lce_$corner" : "lce_${mode}_$corner"}]
+    # Name each mode's library apart, so that a top can load both; each
+    # speed grade has functional models of its own, named after its
+    # configuration, and the shift models serve both grades
+    set library [expr {$mode == "func" ? "${grade}_$corner" : "lce_${mode}_$corner"}]
     if {[dict get $model library] != $library} {
         fail "$path has library '[dict get $model library]', the $mode model's is $library"
     } else {
@@ -273,9 +275,9 @@ proc check_liberty {path corner {mode func}} {
 
 # The slow clock-to-output must lie above the fast one at every output;
 # a fast view written with the slow corner loaded fails here
-proc check_corners {slow_path fast_path {mode func}} {
-    set slow [check_liberty $slow_path slow $mode]
-    set fast [check_liberty $fast_path fast $mode]
+proc check_corners {slow_path fast_path {mode func} {grade lce}} {
+    set slow [check_liberty $slow_path slow $mode $grade]
+    set fast [check_liberty $fast_path fast $mode $grade]
     if {[dict get $slow voltage] != "" && [dict get $fast voltage] != ""
         && [dict get $fast voltage] <= [dict get $slow voltage]} {
         fail "the fast view's supply [dict get $fast voltage] V is not above the slow view's [dict get $slow voltage] V"
@@ -883,16 +885,16 @@ proc check_sdc {path} {
 }
 
 # Check one view, or the two Liberty corners against each other
-lassign $argv kind first second third
+lassign $argv kind first second third fourth
 switch -- $kind {
     lef {
         check_lef $first
     }
     liberty {
-        check_liberty $first $second {*}$third
+        check_liberty $first $second {*}$third {*}$fourth
     }
     corners {
-        check_corners $first $second {*}$third
+        check_corners $first $second {*}$third {*}$fourth
     }
     scan {
         check_scan $first $second

@@ -14,9 +14,15 @@ FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
 
 SHIFT_SDC = constraints/lce_shift.sdc
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,lce.gds lce.lef lce_slow.lib lce_fast.lib lce_shift_slow.lib lce_shift_fast.lib \
-	lce.v lce_slow.spef lce_fast.spef lce_func_ss.sdc lce_func_tt.sdc lce_func_ff.sdc lce_shift_ss.sdc lce_shift_tt.sdc \
-	lce_shift_ff.sdc pins.txt scan_chains.txt grid.txt)
+# Each speed grade (GRADES in the Makefile) has functional models and
+# constraint views of its own, named after its configuration: lce_slow.lib
+# and lce_func_ss.sdc for the 800 MHz grade, lce_900_slow.lib and
+# lce_900_func_ss.sdc for DDR5-7200. The layout's views and the shift models
+# serve both grades
+GRADE_LIB_VIEWS = $(foreach grade,$(GRADES),$(grade)_slow.lib $(grade)_fast.lib)
+GRADE_SDC_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss tt ff,$(grade)_$(mode)_$(corner).sdc)))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,lce.gds lce.lef $(GRADE_LIB_VIEWS) lce_shift_slow.lib lce_shift_fast.lib \
+	lce.v lce_slow.spef lce_fast.spef $(GRADE_SDC_VIEWS) pins.txt scan_chains.txt grid.txt)
 
 # Ask the flow for a setting, so that the views use its libraries and rules
 flow_setting = $(shell $(FLOW) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -37,14 +43,16 @@ CHECK_VIEW = tclsh scripts/check_views.tcl
 	cell-mix-fails
 
 views: $(VIEW_FILES)
-	$(CHECK_VIEW) corners $(VIEWS_DIR)/lce_slow.lib $(VIEWS_DIR)/lce_fast.lib
+	for grade in $(GRADES); do \
+		$(CHECK_VIEW) corners $(VIEWS_DIR)/$${grade}_slow.lib $(VIEWS_DIR)/$${grade}_fast.lib func $$grade || exit 1; \
+	done
 	$(CHECK_VIEW) corners $(VIEWS_DIR)/lce_shift_slow.lib $(VIEWS_DIR)/lce_shift_fast.lib shift
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
 view-gds: $(VIEWS_DIR)/lce.gds
 view-lef: $(VIEWS_DIR)/lce.lef
-view-lib-slow: $(VIEWS_DIR)/lce_slow.lib
-view-lib-fast: $(VIEWS_DIR)/lce_fast.lib
+view-lib-slow: $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_slow.lib)
+view-lib-fast: $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade)_fast.lib)
 view-lib-shift-slow: $(VIEWS_DIR)/lce_shift_slow.lib
 view-lib-shift-fast: $(VIEWS_DIR)/lce_shift_fast.lib
 view-liberty: view-lib-slow view-lib-fast view-lib-shift-slow view-lib-shift-fast
@@ -82,13 +90,17 @@ $(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef: $(VIEWS_DIR)/lce_%.spef: 
 		VIEW_OUTPUT=$@ $(WRITE_DEF_VIEW) || { rm -f $@; exit 1; }
 	$(CHECK_VIEW) spef $@ || { mv $@ $@.rejected; exit 1; }
 
-# Each corner is written in a process of its own
-$(VIEWS_DIR)/lce_slow.lib $(VIEWS_DIR)/lce_fast.lib: $(VIEWS_DIR)/lce_%.lib: $(FINAL_DB) $(VIEWS_DIR)/lce_%.spef \
-		$(FUNC_SDC) $(MACRO_LIB) scripts/write_views.tcl scripts/check_views.tcl flow/pins.txt
-	VIEW=liberty VIEW_CORNER=$* VIEW_LIBS="$(call flow_setting,$(VIEW_LIB_SETTING_$*))" \
-		VIEW_SPEF=$(VIEWS_DIR)/lce_$*.spef VIEW_SDC=$(FUNC_SDC) VIEW_WORK=$(VIEWS_DIR)/work \
-		VIEW_OUTPUT=$@ $(WRITE_VIEW) || { rm -f $@; exit 1; }
-	$(CHECK_VIEW) liberty $@ $* || { mv $@ $@.rejected; exit 1; }
+# Each corner is written in a process of its own, with the grade's period
+define grade_liberty_views
+$(VIEWS_DIR)/$(1)_slow.lib $(VIEWS_DIR)/$(1)_fast.lib: $(VIEWS_DIR)/$(1)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/lce_%.spef \
+		$(FUNC_SDC) signoff/$(1).toml $(MACRO_LIB) scripts/write_views.tcl scripts/check_views.tcl flow/pins.txt
+	LCE_MCLK_PERIOD=$(call grade_period,$(1)) VIEW=liberty VIEW_CORNER=$$* \
+		VIEW_LIBS="$$(call flow_setting,$$(VIEW_LIB_SETTING_$$*))" \
+		VIEW_SPEF=$(VIEWS_DIR)/lce_$$*.spef VIEW_SDC=$(FUNC_SDC) VIEW_WORK=$(VIEWS_DIR)/work \
+		VIEW_OUTPUT=$$@ $(WRITE_VIEW) || { rm -f $$@; exit 1; }
+	$(CHECK_VIEW) liberty $$@ $$* func $(1) || { mv $$@ $$@.rejected; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_liberty_views,$(grade))))
 
 # Scan shift models, written like the functional ones from the shift constraints
 $(VIEWS_DIR)/lce_shift_slow.lib $(VIEWS_DIR)/lce_shift_fast.lib: $(VIEWS_DIR)/lce_shift_%.lib: $(FINAL_DB) \
@@ -117,9 +129,10 @@ $(VIEWS_DIR)/grid.txt: $(FINAL_DB) scripts/write_views.tcl scripts/check_views.t
 		VIEW_OUTPUT=$@ $(WRITE_VIEW) || { rm -f $@; exit 1; }
 	$(CHECK_VIEW) grid $@ || { mv $@ $@.rejected; exit 1; }
 
-# Constraint views, one for each mode and corner, with the reference pin of
-# each port budget written out
-SIGNOFF_REPORT = build/signoff/lce/report.json
+# Constraint views, one for each grade, mode and corner, with the reference
+# pin of each port budget written out; each is checked against its grade's
+# sign-off report
+signoff_report = build/signoff/$(1)/report.json
 STA_THREADS ?= 4
 SDC_CORNER_NAME_ss = SS
 SDC_CORNER_NAME_tt = TT
@@ -145,31 +158,34 @@ check_libs_shift = $(call gate_libs,$(VIEW_SDC_LIBS_$(1)))
 
 CHECK_SDC_VIEW = sta -no_splash -exit -threads $(STA_THREADS) scripts/check_sdc_view.tcl
 
-# Arguments: mode, corner, output
-write_sdc_view = VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(SDC_CORNER_NAME_$(2)) VIEW_LIBS="$(VIEW_SDC_LIBS_$(2))" \
-	VIEW_SPEF=$(VIEW_SDC_SPEF_$(2)) VIEW_SDC=constraints/lce_$(1).sdc VIEW_OUTPUT=$(3) $(WRITE_VIEW)
+# Arguments: mode, corner, output, grade
+write_sdc_view = LCE_MCLK_PERIOD=$(call grade_period,$(4)) VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(SDC_CORNER_NAME_$(2)) \
+	VIEW_LIBS="$(VIEW_SDC_LIBS_$(2))" VIEW_SPEF=$(VIEW_SDC_SPEF_$(2)) VIEW_SDC=constraints/lce_$(1).sdc \
+	VIEW_OUTPUT=$(3) $(WRITE_VIEW)
 
-# Arguments: mode, corner, view
+# Arguments: mode, corner, view, grade
 check_sdc_view = SDC_VIEW=$(3) SDC_MODE=$(1) SDC_CORNER=$(SDC_CORNER_NAME_$(2)) \
 	SDC_LIBS="$(call check_libs_$(1),$(2))" SDC_NETLIST=$(VIEWS_DIR)/lce.v SDC_SPEF=$(VIEW_SDC_SPEF_$(2)) \
-	SDC_DEF=$(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) SDC_REPORT=$(SIGNOFF_REPORT) $(CHECK_SDC_VIEW)
+	SDC_DEF=$(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) SDC_REPORT=$(call signoff_report,$(4)) $(CHECK_SDC_VIEW)
 
-SDC_FUNC_VIEWS = $(addprefix $(VIEWS_DIR)/lce_func_,ss.sdc tt.sdc ff.sdc)
-SDC_SHIFT_VIEWS = $(addprefix $(VIEWS_DIR)/lce_shift_,ss.sdc tt.sdc ff.sdc)
 SDC_VIEW_INPUTS = $(FINAL_DB) $(FINAL_DEF) $(VIEWS_DIR)/lce.v $(VIEWS_DIR)/lce_slow.spef $(VIEWS_DIR)/lce_fast.spef \
 	$(MACRO_LIB) scripts/write_views.tcl scripts/check_views.tcl scripts/check_sdc_view.tcl
 
-# The check compares with the last sign-off run, which must be of this layout
-$(SDC_FUNC_VIEWS): $(VIEWS_DIR)/lce_func_%.sdc: constraints/lce_func.sdc $(SDC_VIEW_INPUTS)
-	$(call write_sdc_view,func,$*,$@) || { rm -f $@; exit 1; }
-	$(call check_sdc_view,func,$*,$@) || { mv $@ $@.rejected; exit 1; }
+# The check compares with the grade's last sign-off run, which must be of this layout
+define grade_sdc_views
+$(addprefix $(VIEWS_DIR)/$(1)_func_,ss.sdc tt.sdc ff.sdc): $(VIEWS_DIR)/$(1)_func_%.sdc: constraints/lce_func.sdc \
+		signoff/$(1).toml $(SDC_VIEW_INPUTS)
+	$$(call write_sdc_view,func,$$*,$$@,$(1)) || { rm -f $$@; exit 1; }
+	$$(call check_sdc_view,func,$$*,$$@,$(1)) || { mv $$@ $$@.rejected; exit 1; }
 
-$(SDC_SHIFT_VIEWS): $(VIEWS_DIR)/lce_shift_%.sdc: constraints/lce_shift.sdc $(SDC_VIEW_INPUTS) \
-		scripts/clock_gate_liberty.tcl
-	$(call write_sdc_view,shift,$*,$@) || { rm -f $@; exit 1; }
-	tclsh scripts/clock_gate_liberty.tcl $(GATE_LIB_DIR) $(call seq_libs,$(VIEW_SDC_LIBS_$*)) || \
-		{ mv $@ $@.rejected; exit 1; }
-	$(call check_sdc_view,shift,$*,$@) || { mv $@ $@.rejected; exit 1; }
+$(addprefix $(VIEWS_DIR)/$(1)_shift_,ss.sdc tt.sdc ff.sdc): $(VIEWS_DIR)/$(1)_shift_%.sdc: constraints/lce_shift.sdc \
+		signoff/$(1).toml $(SDC_VIEW_INPUTS) scripts/clock_gate_liberty.tcl
+	$$(call write_sdc_view,shift,$$*,$$@,$(1)) || { rm -f $$@; exit 1; }
+	tclsh scripts/clock_gate_liberty.tcl $(GATE_LIB_DIR) $$(call seq_libs,$$(VIEW_SDC_LIBS_$$*)) || \
+		{ mv $$@ $$@.rejected; exit 1; }
+	$$(call check_sdc_view,shift,$$*,$$@,$(1)) || { mv $$@ $$@.rejected; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_sdc_views,$(grade))))
 
 $(VIEWS_DIR)/pins.txt: flow/pins.txt
 	mkdir -p $(VIEWS_DIR)
@@ -253,21 +269,23 @@ cell-mix-fails:
 	@grep "FAIL utilization at RTL freeze" $(CELL_MIX_DIR)/fails_freeze.log
 	@echo "cell-mix-fails: both checks reject the bad inputs, as they should"
 
-# IR drop reports of the last whole sign-off run, one for each supply net,
-# and the current that each bump brings in
-SIGNOFF_IR_DIR = build/signoff/lce/ir
+# IR drop reports of each grade's last whole sign-off run, one for each
+# supply net, and the current that each bump brings in at that grade's
+# workload: ir_VDD.rpt and the rest for the 800 MHz grade, ir_900_VDD.rpt and
+# the rest for DDR5-7200
 
 .PHONY: view-ir
 
 view-ir:
 	@mkdir -p $(VIEWS_DIR)
-	@for net in VDD VSS; do \
-		grep -q "Percentage drop" $(SIGNOFF_IR_DIR)/$$net.log 2>/dev/null || \
-			{ echo "view-ir: no IR report for $$net in $(SIGNOFF_IR_DIR); run make signoff first"; exit 1; }; \
-		cp $(SIGNOFF_IR_DIR)/$$net.log $(VIEWS_DIR)/ir_$$net.rpt; \
-		echo "view-ir: $$net $$(grep 'Percentage drop' $(VIEWS_DIR)/ir_$$net.rpt)"; \
+	@for grade in $(GRADES); do \
+		case $$grade in lce) prefix=ir ;; *) prefix=ir_$${grade#lce_} ;; esac; \
+		for net in VDD VSS; do \
+			grep -q "Percentage drop" build/signoff/$$grade/ir/$$net.log 2>/dev/null || \
+				{ echo "view-ir: no IR report for $$net in build/signoff/$$grade/ir; run make signoff first"; exit 1; }; \
+			cp build/signoff/$$grade/ir/$$net.log $(VIEWS_DIR)/$${prefix}_$$net.rpt; \
+			echo "view-ir: $$grade $$net $$(grep 'Percentage drop' $(VIEWS_DIR)/$${prefix}_$$net.rpt)"; \
+		done; \
+		tclsh scripts/bump_current.tcl build/signoff/$$grade/ir signoff/$$grade.toml "$(call flow_setting,TC_VOLTAGE)" \
+			$(VIEWS_DIR)/$${prefix}_bumps.txt VDD VSS || exit 1; \
 	done
-
-# Each bump's current, summed from the run's branch currents at its feed points
-	@tclsh scripts/bump_current.tcl $(SIGNOFF_IR_DIR) signoff/lce.toml "$(call flow_setting,TC_VOLTAGE)" \
-		$(VIEWS_DIR)/ir_bumps.txt VDD VSS
