@@ -192,7 +192,8 @@ Clocks and resets
    ========  =========  ===========================================================================
    Clock     Period     Use
    ========  =========  ===========================================================================
-   ``mclk``  1.25 ns    the whole datapath, the buffers and BIST; the DDR5-6400 controller clock
+   ``mclk``  1.25 ns    the whole datapath, the buffers and BIST; the DDR5-6400 controller clock;
+                        1.111 ns in the DDR5-7200 grade
    ``rclk``  8 ns       the register ring and the registers, asynchronous to ``mclk``
    ========  =========  ===========================================================================
 
@@ -242,6 +243,75 @@ stream's own output flip-flops, because a beat must be able to leave every cycle
 The macro has only a typical Liberty view. It is timed with a 10% derate at every corner, so figures that rest on it are
 estimates. Its clock-to-output is 218 ps and its setup and hold are 50 ps. The macros are clocked about 40 ps ahead of
 the registers that drive them, which meets their hold without delay chains.
+
+Speed grade DDR5-7200
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller's DDR5-7200 bin runs ``mclk`` at 900 MHz, 1.111 ns, the DRAM clock over four. ``rclk``, scan shift,
+uncertainty, derates and corners are unchanged, and so are the outline, bumps, grid, pin order, macro placement and
+cycle counts (one line per four cycles in each direction, read latency at most 12 cycles). One layout serves both
+grades. Synthesis and layout close it at 1.111 ns, and sign-off judges the same GDS twice: ``signoff/lce.toml`` with
+the 800 MHz limits and ``signoff/lce_900.toml`` with the 900 MHz limits.
+
+The grade is a value of each configuration. Each gives its period as ``mclk_period``, sign-off hands it to the
+constraints as ``LCE_MCLK_PERIOD``, and ``constraints/lce_func.sdc`` creates ``mclk`` from it. Every bound of one
+``mclk`` period is derived from the same value: the crossings, and the scan and reset ports in functional mode, read
+1,250 ps in the 800 MHz grade and 1,111 ps in the faster one. The shift constraints do not depend on it. The 900 MHz
+design description is written from ``design.json`` with its own period, so that the bench's workload and the power
+and IR checks run at 900 MHz.
+
+The port budgets outside stay as at 800 MHz, because the top's flip-flop delay, setup, uncertainty and wires do not
+shrink with the clock. The lane takes the whole 139 ps from the inside of its port paths:
+
+.. table:: Port budgets at 900 MHz
+
+   ==============================  ========  ===================================
+   Ports                           Outside   Inside, before uncertainty
+   ==============================  ========  ===================================
+   ``hw_``, ``hr_`` inputs         625 ps    486 ps
+   ``hw_``, ``hr_`` outputs        600 ps    511 ps
+   ``mr_``, ``mw_`` inputs         475 ps    636 ps
+   ``mr_``, ``mw_`` outputs        500 ps    611 ps
+   ==============================  ========  ===================================
+
+The release 1.0.1 layout, timed with the 900 MHz constraints at SS, gives the gap that the grade must close (run
+``r15-900-baseline``). Every endpoint with less than 139 ps of setup slack at 800 MHz misses at 900 MHz:
+
+.. table:: Setup endpoints that miss at 900 MHz on the release 1.0.1 layout, functional mode, SS
+
+   ======================  =========  ===========  ==========  ===============================================
+   Unit                    Endpoints  Worst slack  Port paths  Paths
+   ======================  =========  ===========  ==========  ===============================================
+   Parser                  17         -53.8 ps     0           ``window`` to ``position``, ``stage_relative``
+                                                               and ``stage_overrun``
+   Rebuild stage           148        -43.2 ps     0           ``dg_codes`` to ``dictionary`` (145) and
+                                                               ``rrb_wr_data`` (3)
+   Every other unit        0                       0
+   ======================  =========  ===========  ==========  ===============================================
+
+The 165 endpoints miss by 2,894 ps in all, of 20,328 timed. Scan shift loses nothing. No failing path starts or ends
+at a port; the closest port paths are ``hr_ready`` into the read egress's output flip-flops (145 endpoints at +8.9 ps),
+which sit on the hold enable that lets a beat leave every cycle.
+
+The means, in order, for each group:
+
+- Parser position loop (``window`` to ``position``). SLVT on the loop's combinational cells, then sizing, then
+  placement around the window registers. The RTL changes only if a report shows that these can't close it; the loop
+  must still advance by four codes a cycle.
+- Rebuild chain (``dg_codes`` to ``dictionary``). The same: SLVT on the four 4:1 selects of each byte lane. A code may
+  still name an entry written by the previous group, so the dictionary stays written at the edge at which the next
+  group reads it.
+- Port paths (``hr_ready`` to the read egress's output flip-flops). Sizing and SLVT on the enable's fan-out; the
+  budget outside does not move.
+
+Flip-flops and latches stay RVT. An SLVT scan flip-flop is 11 to 14 ps faster from clock to output at FF, more than the
+thinnest hold margin, so the flow's don't-use list bars SLVT sequential cells from timing repair too. Hold repair runs
+after the last swap: the global-route repair mends setup and then hold in one call, and no stage swaps cells after it.
+
+The first layout at 1.111 ns used only the first means and closed: synthesis aimed at 92% of the shorter period put
+4,139 cells on SLVT (8.6%), 2,594 of them in the parser and 694 in the rebuild stage, and layout met 900 MHz at every
+corner with 38.5 ps of setup slack at SS (runs ``r16-900-first`` and ``r17-900-rvt-flops``). The parser's position
+loop and the rebuild chain are unchanged in the RTL, so no architecture change was reviewed.
 
 Read latency
 ~~~~~~~~~~~~
@@ -380,3 +450,12 @@ Changes after freeze
        the RTL. Every index now has a defined result, and the function is unchanged. The lane now synthesizes to 48,418
        cells (6,747.0 um\ :sup:`2`), which gives 48.2% utilization at freeze; the freeze table gives the frozen RTL's
        figures.
+   * - 1.1
+     - Parser
+     - The valid bit of each window slot is set by its own compare with ``arrival_slot``, in place of a write at
+       ``window_valid[arrival_slot]``.
+     - ``arrival_slot`` is a two-bit index into the three-bit ``window_valid``, so the RTL left a write at index 3 to
+       each reader, and the RTL reading reported unknown values from it. Index 3 can't be reached: ``arrival_slot`` is
+       0 when ``fetch_beat`` is 3 (a raw line's last beat lands in slot 0) and ``fetch_beat`` otherwise, so it takes only
+       0, 1 and 2. The write now has a defined result for every index, and the function is unchanged. The change went
+       in with the parser's timing work for the DDR5-7200 grade, which needed no other RTL change.

@@ -20,8 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LCE_MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LCE_MACRO_LIB)
 
 # The platform bars scan flops; DFFHQx4 has no scan twin, so it is barred
-# instead, and the override keeps the platform from resetting the list
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# instead, and the override keeps the platform from resetting the list.
+# Flip-flops and latches stay RVT: an SLVT scan flip-flop is 11 to 14 ps
+# faster from clock to output at FF, more than the thinnest hold margin, so
+# timing repair may not swap them
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* \
+	SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # Floorplan
 export DIE_AREA = 0 0 197.64 98.82

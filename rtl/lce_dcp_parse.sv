@@ -261,8 +261,13 @@ module lce_dcp_parse
       end else if (advance & current_raw & (group == 2'd0)) begin
         window_valid[0] <= 1'b0;
       end
-      if (arrival_window) begin
-        window_valid[arrival_slot] <= 1'b1;
+      // arrival_slot is 0, 1 or 2, since a raw line's beat 3 lands in slot
+      // 0, so index 3 is never written; each slot compares it on its own,
+      // which gives every index a defined result
+      for (int slot = 0; slot < 3; slot++) begin
+        if (arrival_window & (arrival_slot == 2'(slot))) begin
+          window_valid[slot] <= 1'b1;
+        end
       end
       if (arrival_prefetch) begin
         prefetch_valid[fetch_beat[0]] <= 1'b1;
