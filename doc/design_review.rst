@@ -106,3 +106,57 @@ value.
      - high
      - ``mrst_n`` aborts the partial line on all four streams, and the neighbours' stream logic receives the same reset and starts again at beat 0.
      - ``mreset`` (a reset after each beat position on every stream)
+
+Speed grade DDR5-7200
+---------------------
+
+The plan's speed-grade section was reviewed once, against the requirements, the plan, both limits files and the
+release 1.0.1 records, working through budgets, limits and mode changes. The plan and the 900 MHz limits were fixed as
+below before layout work. The covering runs are named in the runs folder.
+
+.. list-table:: Speed-grade findings
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One set of constraints and one design description can't pass both sign-offs. At 1.25 ns the 900 MHz sdc check
+       fails, at 1.111 ns the 800 MHz port budgets fail, and in both the bench runs ``mclk`` at 1.25 ns, so power and IR
+       are never measured at 900 MHz (the power check fails when the main clock is more than 1% slower than the
+       constraints').
+     - medium
+     - Each configuration gives its own ``mclk_period``, which the same constraint files read, and has its own design
+       description with that period, so the workload runs at the grade's clock. Each keeps its own record rows and
+       timing views.
+     - both sign-off runs on one GDS, with sdc, power and ir at each grade (``r17-900-rvt-flops``,
+       ``r18-release-1.1``); ``make bench-900`` in CI
+   * - S2
+     - Port budgets scaled as shares of the period (555.6, 533.3, 422.2 and 444.4 ps) take 7 to 11 ps plus wire delay
+       from the top, whose clock-to-output, setup, uncertainty and wires don't shrink with the clock.
+     - medium
+     - The 900 MHz limits keep the absolute budgets (625, 600, 475 and 500 ps), and the lane takes the 139 ps from the
+       inside of its port paths.
+     - sdc check and port paths at SS under ``lce_900``: the worst 900 MHz path is ``hr_ready`` into the read egress
+       (``r17-900-rvt-flops``)
+   * - S3
+     - SLVT scan flip-flops in the matcher are 11 to 14 ps faster from clock to output at FF, so the +9.4 ps FF hold
+       path from ``grp_words[60]`` to ``grp_words[91]`` goes to about -2 to -10 ps.
+     - low
+     - SLVT only on combinational cells of the loops. Flip-flops stay RVT, also in timing repair, whose threshold swap
+       had put 257 flip-flops on SLVT in the first layout at 1.111 ns (``r16-900-first``). Hold repair runs after the
+       last swap, and FF hold is signed off in both modes under both configurations.
+     - hold at FF in both sign-off runs (``r17-900-rvt-flops``, ``r18-release-1.1``)
+   * - S4
+     - The constraints bound the crossings, scan and reset ports by 1,250 ps, which the integration notes call one
+       ``mclk`` period; at 1.111 ns that is 1.125 periods, and no limit catches it.
+     - low
+     - Every one-period bound is derived from the period variable.
+     - the 900 MHz SDC views, whose ``set_max_delay`` bounds read 1111, against the integration notes
+       (``r18-release-1.1``)
+
+No architecture change was made for the grade, so none was reviewed: the parser's position loop and the rebuild
+chain closed at 1.111 ns with SLVT and sizing alone.

@@ -8,6 +8,37 @@ timing at each corner in the functional and the scan shift mode. What the lane d
 
 You build the views from a checkout with ``make views``, which first builds the layout if it is out of date.
 
+Speed grades
+------------
+
+One layout serves two speed grades of the controller: ``mclk`` at 800 MHz (1.25 ns, DDR5-6400) and at 900 MHz
+(1.111 ns, DDR5-7200). The layout, netlist, abstract, parasitics, grid, pins, scan chains and shift models are the same
+for both. The functional timing models, the constraint views and the IR reports come in one set for each grade:
+
+.. list-table:: Views for each grade
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - 800 MHz grade (configuration ``lce``)
+     - 900 MHz grade (configuration ``lce_900``)
+   * - Timing model, functional
+     - ``lce_slow.lib``, ``lce_fast.lib``
+     - ``lce_900_slow.lib``, ``lce_900_fast.lib``
+   * - Constraints
+     - ``lce_func_ss.sdc`` to ``lce_func_ff.sdc``, ``lce_shift_ss.sdc`` to ``lce_shift_ff.sdc``
+     - ``lce_900_func_ss.sdc`` to ``lce_900_func_ff.sdc``, ``lce_900_shift_ss.sdc`` to ``lce_900_shift_ff.sdc``
+   * - IR drop
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, ``ir_bumps.txt``
+     - ``ir_900_VDD.rpt``, ``ir_900_VSS.rpt``, ``ir_900_bumps.txt``
+
+Use the set of the grade that your chip runs. The port budgets outside are the same at both grades (see "Clocks and
+resets" below), so at 900 MHz the block keeps less of each port path for itself. Each view's first line names its
+mode, corner and ``mclk`` period. In ``constraints/`` the functional constraints read the period from
+``LCE_MCLK_PERIOD`` (in ps), which each sign-off configuration sets, and derive every bound of one ``mclk`` period
+from it. The shift constraints don't depend on the grade, so the shift views of both grades are equal apart from their
+first line.
+
 Views
 -----
 
@@ -34,9 +65,9 @@ Views
      - outline, signal pins on M5 and M7, VDD and VSS on M9 at the bump landings, and M1 to M9 blocked over the
        outline
    * - Timing model, functional
-     - ``lce_slow.lib``, ``lce_fast.lib``
+     - ``lce_slow.lib``, ``lce_fast.lib``; ``lce_900_slow.lib``, ``lce_900_fast.lib``
      - ``make view-lib-slow``, ``make view-lib-fast``
-     - functional mode at SS, 0.63 V, 100 C and at FF, 0.77 V, 0 C
+     - functional mode at SS, 0.63 V, 100 C and at FF, 0.77 V, 0 C, for each grade
    * - Timing model, scan shift
      - ``lce_shift_slow.lib``, ``lce_shift_fast.lib``
      - ``make view-lib-shift-slow``, ``make view-lib-shift-fast``
@@ -47,10 +78,10 @@ Views
      - parasitics extracted from the routed layout with the platform's wire and via resistances
    * - Constraints
      - ``lce_func_ss.sdc``, ``lce_func_tt.sdc``, ``lce_func_ff.sdc``, ``lce_shift_ss.sdc``, ``lce_shift_tt.sdc``,
-       ``lce_shift_ff.sdc``
+       ``lce_shift_ff.sdc``; the same with ``lce_900_`` for the 900 MHz grade
      - ``make view-sdc``
      - constraints of the functional and the scan shift mode at SS, TT and FF as plain SDC, with the reference pin of
-       each port budget written out
+       each port budget written out, for each grade
    * - Pin order
      - ``pins.txt``
      - ``make view-pins``
@@ -64,10 +95,10 @@ Views
      - ``make view-scan``
      - length and polarity of each chain, traced in the final layout
    * - IR drop
-     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, ``ir_bumps.txt``
+     - ``ir_VDD.rpt``, ``ir_VSS.rpt``, ``ir_bumps.txt``; ``ir_900_VDD.rpt``, ``ir_900_VSS.rpt``, ``ir_900_bumps.txt``
      - ``make view-ir``
-     - static IR drop of each supply net, and the current that each bump brings in, from the last ``make signoff``,
-       which runs this target itself
+     - static IR drop of each supply net, and the current that each bump brings in, at each grade's workload, from
+       the last ``make signoff``, which runs this target itself
 
 Each Liberty model is written in a session that has only its own corner's libraries and parasitics loaded, so that the
 fast model carries the fast clock-to-output. The constraints read for it leave out ``set_driving_cell``, which would
@@ -94,8 +125,8 @@ target, constraint file and database that wrote it.
 
 The check of each constraint view reads it in OpenSTA with the final netlist, the slow SPEF view (the fast one at FF),
 the kit's Liberty of its corner and the macro model, and nothing else. At that corner the worst setup and hold slack
-must each be within 1 ps of the figures of the last ``make signoff``, so you build the constraint views after a
-sign-off run on the same layout. The check fails if the report of that run doesn't list the final DEF with the SHA-256
+must each be within 1 ps of the figures of the last ``make signoff`` of its grade, so you build the constraint views
+after a sign-off run on the same layout. The check fails if the report of that run doesn't list the final DEF with the SHA-256
 that the file has now, if the first line of the view names another mode or corner, or if reading the view gives a
 warning or an error.
 
@@ -110,9 +141,10 @@ functional check reads the kit's Liberty unchanged.
 Timing model
 ------------
 
-The models ``lce_slow.lib`` and ``lce_fast.lib`` describe the functional mode. Clock latency is included in every
-arc, since the clock trees of ``mclk`` and ``rclk`` are built inside the block. Note that the model leaves out the
-constraints that name a path by ``-to`` or ``-through``: the 1,250 ps bound on ``scan_out``, the bounds between
+The models ``lce_slow.lib`` and ``lce_fast.lib`` describe the functional mode at 800 MHz, and ``lce_900_slow.lib``
+and ``lce_900_fast.lib`` at 900 MHz. Clock latency is included in every arc, since the clock trees of ``mclk`` and
+``rclk`` are built inside the block. Note that the model leaves out the constraints that name a path by ``-to`` or
+``-through``: the bound of one ``mclk`` period on ``scan_out`` (1,250 ps, or 1,111 ps at 900 MHz), the bounds between
 ``mclk`` and ``rclk``, and the hold false paths between them. Those paths lie inside the block or end at scan ports,
 and sign-off times them at block level.
 
@@ -164,15 +196,17 @@ You supply two clocks at the block's pins. The block builds both clock trees ins
    ========  ===================  ===========  ====================================================
    Clock     Functional period    Scan shift   Use
    ========  ===================  ===========  ====================================================
-   ``mclk``  1.25 ns (800 MHz)    10 ns        datapath, line buffers and BIST
+   ``mclk``  1.25 ns (800 MHz)    10 ns        datapath, line buffers and BIST; 1.111 ns (900 MHz) in the
+                                               DDR5-7200 grade
    ``rclk``  8 ns (125 MHz)       10 ns        register ring and registers
    ========  ===================  ===========  ====================================================
 
 In functional mode the constraints treat ``mclk`` and ``rclk`` as asynchronous. Each crossing between them passes a
-two-flop synchronizer or the request/acknowledge loop of the registers, is bounded to one ``mclk`` period and has no
-hold check. You can therefore take ``rclk`` from any source at any phase, as long as neither clock is faster than the
+two-flop synchronizer or the request/acknowledge loop of the registers, is bounded to one ``mclk`` period of the
+grade (1,250 ps or 1,111 ps) and has no hold check. You can therefore take ``rclk`` from any source at any phase, as long as neither clock is faster than the
 table gives. The stream ports are timed on ``mclk`` and the ring ports on ``rclk``, with the outside budgets given in
-"Cattolica-LCE lane plan", section "Timing budget".
+"Cattolica-LCE lane plan", section "Timing budget". The outside budgets are the same at 900 MHz ("Cattolica-LCE lane
+plan", section "Speed grade DDR5-7200").
 
 In scan shift both clocks must come from one source at 10 ns, in phase at the pins of the block. The shift constraints
 time them together, because chain 7 passes from ``mclk`` registers to ``rclk`` registers through a lockup latch. The
