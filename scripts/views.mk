@@ -158,10 +158,13 @@ check_libs_shift = $(call gate_libs,$(VIEW_SDC_LIBS_$(1)))
 
 CHECK_SDC_VIEW = sta -no_splash -exit -threads $(STA_THREADS) scripts/check_sdc_view.tcl
 
+# OpenROAD reads the final DEF, as sign-off does, so that the budget helper
+# ranks the register clock pins as in sign-off's own session
 # Arguments: mode, corner, output, grade
 write_sdc_view = LCE_MCLK_PERIOD=$(call grade_period,$(4)) VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(SDC_CORNER_NAME_$(2)) \
 	VIEW_LIBS="$(VIEW_SDC_LIBS_$(2))" VIEW_SPEF=$(VIEW_SDC_SPEF_$(2)) VIEW_SDC=constraints/lce_$(1).sdc \
-	VIEW_OUTPUT=$(3) $(WRITE_VIEW)
+	VIEW_LEFS="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	VIEW_OUTPUT=$(3) $(WRITE_DEF_VIEW)
 
 # Arguments: mode, corner, view, grade
 check_sdc_view = SDC_VIEW=$(3) SDC_MODE=$(1) SDC_CORNER=$(SDC_CORNER_NAME_$(2)) \

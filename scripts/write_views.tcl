@@ -119,6 +119,16 @@ proc plain_sdc {text} {
             continue
         }
 
+        # A value from the environment, such as the grade's mclk period, is
+        # written out as it is in this session
+        if {[regexp {^set\s+(\w+)\s+\$::env\((\w+)\)$} $current -> name variable]} {
+            if {![info exists ::env($variable)] || ![regexp {^[\w.]+$} $::env($variable)]} {
+                fail "the constraints read $variable from the environment, which is not set to a plain value"
+            }
+            dict set values $name $::env($variable)
+            continue
+        }
+
         # Keep the body of a condition that holds on the routed layout
         if {[regexp {^if\s} $current]} {
             if {![string is list $current] || [llength $current] != 3} {
@@ -323,7 +333,15 @@ switch -- $view {
             read_liberty $library
         }
         puts "write_views: [llength $libraries] libraries of the $corner corner"
-        read_db $database
+        if {[file extension $database] == ".def"} {
+            foreach lef [setting VIEW_LEFS] {
+                need_file $lef "LEF"
+                read_lef $lef
+            }
+            read_def $database
+        } else {
+            read_db $database
+        }
         read_spef $parasitics
         puts "write_views: parasitics of $corner from $parasitics"
 
