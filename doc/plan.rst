@@ -455,7 +455,7 @@ Changes after freeze
      - The valid bit of each window slot is set by its own compare with ``arrival_slot``, in place of a write at
        ``window_valid[arrival_slot]``.
      - ``arrival_slot`` is a two-bit index into the three-bit ``window_valid``, so the RTL left a write at index 3 to
-       each reader, and the RTL reading reported unknown values from it. Index 3 can't be reached: ``arrival_slot`` is
+       each reader, and the RTL reading reported 3 unknown values from it. Index 3 can't be reached: ``arrival_slot`` is
        0 when ``fetch_beat`` is 3 (a raw line's last beat lands in slot 0) and ``fetch_beat`` otherwise, so it takes only
        0, 1 and 2. The write now has a defined result for every index, and the function is unchanged. The change went
        in with the parser's timing work for the DDR5-7200 grade, which needed no other RTL change.

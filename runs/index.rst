@@ -7,7 +7,8 @@ another. Area is standard-cell area, from synthesis where the stage is synthesis
 as sign-off measures it where sign-off ran on a layout. Utilization is cells, taps and macros over the core. The
 records of runs ``r06-route-fix`` and ``r09-signoff-pass`` give every corner of both modes. The DRC column counts
 markers of the sign-off DRC deck; runs that stopped at the router give its own violation count in parentheses, because
-router violations are not DRC markers.
+router violations are not DRC markers. From run ``r15-900-baseline`` on, the WNS column names the speed grade, since one
+layout is timed at 900 MHz and at 800 MHz; hold does not depend on the period.
 
 Runs ``r01-synth`` and ``r02-place`` synthesized the same RTL with different synthesis scripts, so their cell counts
 differ by 1,033. Run ``r01-synth`` used an earlier script that was not kept. Run ``r02-place`` and every later run use
@@ -179,5 +180,38 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +85.2
      - 0
      - +7.3 (FF)
+     - 0
+     - 0
+   * - ``r15-900-baseline``
+     - ``6e813b6``
+     - timing of the release 1.0.1 layout at 900 MHz
+     - 54,264 (placed)
+     - 8,006
+     - 54.8%
+     - -53.8 (900 MHz, 165 endpoints)
+     - -2,894
+     - +7.3 (FF)
+     - 0
+     - not run
+   * - ``r16-900-first``
+     - ``6e813b6``
+     - GDS at 1.111 ns, sign-off timing at both grades
+     - 48,715 (synthesized)
+     - none
+     - none
+     - +62.8 (900 MHz), +201.8 (800 MHz)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+   * - ``r17-900-rvt-flops``
+     - ``219b182``
+     - sign-off at both grades, working tree
+     - 53,834 (placed)
+     - 7,976
+     - 54.7%
+     - +38.5 (900 MHz), +177.5 (800 MHz)
+     - 0
+     - +8.1 (FF)
      - 0
      - 0
