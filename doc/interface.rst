@@ -41,7 +41,7 @@ Ports
    ``scan_en``         in     1      both   south     scan shift enable, also the clock gates' test enable
    ``scan_in``         in     8      both   south     scan chain inputs
    ``scan_out``        out    8      both   south     scan chain outputs
-   ``mclk``            in     1             south     800 MHz datapath clock
+   ``mclk``            in     1             south     datapath clock, 800 MHz or 900 MHz by speed grade
    ``mrst_n``          in     1             south     ``mclk`` domain reset, active low, asynchronous
    ``rclk``            in     1             south     125 MHz ring clock, asynchronous to ``mclk``
    ``rrst_n``          in     1             south     ``rclk`` domain reset, active low, asynchronous

@@ -4,7 +4,8 @@ Cattolica-LCE lane plan
 Cattolica-LCE is one compression lane of a CXL memory-expansion controller. Eight such lanes sit behind a x16 CXL
 port. Each lane compresses 64-byte write lines on their way to DDR5 and rebuilds compressed read lines on their way
 back to the host. Both directions run at once, each at one line every four ``mclk`` cycles. The lane is built in ASAP7
-at 800 MHz with about 50,000 standard cells and eight 128x64 1R1W SRAM macros, and is signed off as one flat block.
+at 800 MHz with about 50,000 standard cells and eight 128x64 1R1W SRAM macros, and is signed off as one flat block. The
+same layout also serves the DDR5-7200 speed grade at 900 MHz (section "Speed grade DDR5-7200").
 
 This document is the specification. What you see at the ports and registers is given in "Cattolica-LCE interface",
 and the outcome of the plan's review in "Cattolica-LCE design review".

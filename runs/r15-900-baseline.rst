@@ -1,5 +1,5 @@
 r15-900-baseline: the release 1.0.1 layout timed at 900 MHz
-==========================================================
+===========================================================
 
 The routed layout of release 1.0.1 (commit ``3a673b5``, run ``r14-release-1.0.1``) was timed with the 900 MHz
 constraints: ``signoff run signoff/lce_900.toml --only design,timing`` at commit ``6e813b6``, whose functional
