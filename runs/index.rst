@@ -215,3 +215,14 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +8.1 (FF)
      - 0
      - 0
+   * - ``r18-release-1.1``
+     - ``72ab8a4``
+     - sign-off at both grades, OPEN (rtl, tool fault), release 1.1 from a fresh clone
+     - 53,834 (placed)
+     - 7,976
+     - 54.7%
+     - +38.5 (900 MHz), +177.5 (800 MHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
