@@ -25,6 +25,11 @@ freeze (48.15%), all 26 views with their checks (the twelve constraint views wit
 and hold), the IR reports and bump currents of both grades, the register comparison (9,841 of 9,841 register bits) and
 its failing case. The run wrote the rows of both configurations in ``runs/signoff.csv``.
 
+Outside the release run, ``make mutant-proof`` passed on the working tree of this commit (4 passed, 0 failed), so the
+surviving mutant 26 is still shown harmless on the new RTL; the packer is unchanged. ``make rtl-pairing-case`` gave the
+same result as in release 1.0.1 (354 of 1,334 registers reported different as written, 1,364 of 1,364 proved with the
+names reversed), and the full rtl check again reported the same 360 registers at both grades.
+
 The final and placed DEF files have the same SHA-256 as those of run ``r17-900-rvt-flops`` in the working tree, so the
 picture drawn there is this layout's.
 

@@ -58,7 +58,8 @@ What the verdicts leave unchecked, sampled or open:
 - The macros' power and layout are the specification's 3 mW at 800 MHz (3.375 mW at 900 MHz) and their LEF, so power
   and IR drop are estimates, and LVS takes the macros as their LEF pins.
 - One mutant survives, the packer's first-beat flag at `line_beat` 3. `make mutant-proof` shows it harmless by a proof
-  in two parts, but no equivalence check of the whole lane at its ports concluded (run `r12-closure-signoff`).
+  in two parts, and passed again on this release's RTL, but no equivalence check of the whole lane at its ports
+  concluded (run `r12-closure-signoff`).
 - The scan shift simulation has no cell delays, so the lockup latch is checked for function only.
 - Hold at FF is +8.1 ps in both modes, on `ring_in[0]` into the ring node's input register: the port budget counts
   from the rclk register pin nearest the mean arrival, which the tree reaches before the ring's input registers. It is
