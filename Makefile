@@ -28,14 +28,9 @@ $(error signoff/$(LAYOUT_GRADE).toml gives no mclk_period)
 endif
 export LCE_MCLK_PERIOD ?= $(LAYOUT_MCLK_PERIOD)
 
-# Design description of each grade: lce's is design.json, and a faster
-# grade's is written from it with its own mclk period, so that the bench's
-# workload and the power and IR checks run at that grade's clock
-grade_design = $(if $(filter lce,$(1)),design.json,build/grades/$(1)/design.json)
-
-build/grades/%/design.json: design.json signoff/%.toml scripts/grade_design.py
-	mkdir -p $(dir $@)
-	python3 scripts/grade_design.py design.json mclk $$(echo "$(call grade_period,$*)" | awk '{ print $$1 / 1000 }') $@
+# Design description of each grade: the released RTL's, with the grade's
+# mclk period, so that the bench's workload and the power and IR checks run
+# at that grade's clock (release_design, in eco/eco.mk)
 
 # Inputs of layout
 SYNTH_NETLIST ?= build/synth/lce.v
@@ -59,6 +54,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LCE_MACRO_LIB=$(CURDIR)/$(MACRO_LIB) \
 	$(PNR_MAKE_ARGS)
 
+include eco/eco.mk
+
 .PHONY: floorplan place place-netlist cts route final early early-900 bench-900 check-floorplan check-floorplan-fails picture pins \
 	power-sources clean-flow ci bench scan-shift-placed signoff signoff-scripts
 
@@ -75,10 +72,10 @@ ci:
 
 # Specification lock, design description, bench, coverage and mutants, at
 # each grade's clock
-bench:
+bench: $(call release_design,lce)
 	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants --out build/so-bench
 
-bench-900: $(call grade_design,lce_900)
+bench-900: $(call release_design,lce_900)
 	signoff run signoff/lce_900.toml --only lock,design,bench,coverage,mutants --out build/so-bench-900
 
 place-equivalence: $(PLACED_NETLIST)
@@ -145,15 +142,17 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	$(FLOW) do-final do-gds
 
 # Constraints and taps on the placed design, at each grade
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(call release_design,lce)
 	signoff run signoff/lce.toml --early $(PLACED_DEF) --out build/so-early
 
-early-900: $(PLACED_DEF) $(call grade_design,lce_900)
+early-900: $(PLACED_DEF) $(call release_design,lce_900)
 	signoff run signoff/lce_900.toml --early $(PLACED_DEF) --out build/so-early-900
 
 # Floorplan and scan targets
-check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_PINS=flow/pins.txt $(PNR_EXE) -exit -no_splash scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CONFIG=flow/config.mk CHECK_PINS=flow/pins.txt $(PNR_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
 # Show the check failing on a pin moved to the wrong edge
 check-floorplan-fails:
@@ -167,9 +166,9 @@ check-floorplan-fails:
 picture: doc/layout.png
 
 # Cells are drawn only from 900 pixels across, so the picture is reduced to 256 colours afterwards (Debian's pngquant)
-doc/layout.png: $(PLACED_DEF) scripts/picture.tcl
+doc/layout.png: $(RELEASE_RESULTS)/6_final.gds scripts/picture.tcl
 	mkdir -p build/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/build/picture/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RELEASE_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/build/picture/layout.png \
 		openroad -no_splash -exit scripts/picture.tcl
 	pngquant --force --quality 40-70 --output $@ build/picture/layout.png
 
@@ -184,23 +183,26 @@ pins:
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# Whole sign-off of the routed design at each grade, then the checks that
+# Whole sign-off of the released layout at each grade, then the checks that
 # the sign-off command leaves to the project; every step runs even when one
-# before fails. The views and the IR reports follow each grade's run; the
-# other checks judge the layout, the netlist or the chains, which are the
-# same at both grades
-SIGNOFF_SCRIPTS = reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir \
+# before fails. The released layout is the ECO's, on release 1.1's database,
+# which the flow rebuilds first. The views and the IR reports follow each
+# grade's run; the other checks judge the layout, the netlist or the chains,
+# which are the same at both grades
+SIGNOFF_SCRIPTS = eco-start-fails reset-check scan-shift check-floorplan cell-mix freeze-utilization views view-ir \
 	register-equivalence register-equivalence-fails
 SIGNOFF_ARGS ?=
+RELEASE_ARGS = SCAN_ODB=$(RELEASE_RESULTS)/6_final.odb SCAN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+	FLOORPLAN_CHECK_DEF=$(RELEASE_RESULTS)/6_final.def
 
-signoff: final $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
+signoff: eco-final $(foreach grade,$(GRADES),$(call release_design,$(grade)))
 	@failed=""; \
 	for grade in $(GRADES); do \
 		signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off:$$grade"; \
 	done; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory $$step $(RELEASE_ARGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command at $(words $(GRADES)) grades and $(words $(SIGNOFF_SCRIPTS)) project checks ran; see the verdicts above"
@@ -210,7 +212,7 @@ signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff-scripts: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory $$step $(RELEASE_ARGS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: $(words $(SIGNOFF_SCRIPTS)) passed, 0 failed"

@@ -19,5 +19,11 @@ foreach net [$block getNets] {
         }
     }
 }
+# Draw cells alone, without the signal wires of a routed layout
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 save_image -width 900 $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

@@ -6,7 +6,7 @@ $(error scripts/register_equivalence.mk is included before FLOW_RESULTS is set)
 endif
 
 REGEQ_DIR = build/register-equivalence
-REGEQ_NETLIST = $(FLOW_RESULTS)/6_final.v
+REGEQ_NETLIST = $(RELEASE_RESULTS)/6_final.v
 REGEQ_JOBS ?= 4
 REGEQ_TIME_LIMIT ?= 600
 
@@ -20,7 +20,7 @@ REGEQ_COMBINATIONAL_LIBS = $(foreach vt,RVT SLVT, \
 	$(REGEQ_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 
 # scan_out ends the chains in the netlist and is tied low in the RTL, so it is left out
-REGEQ_COMPARE = python3 scripts/register_equivalence.py compare --design design.json --macro-lib $(MACRO_LIB) \
+REGEQ_COMPARE = python3 scripts/register_equivalence.py compare --design $(RELEASE_DESIGN) --macro-lib $(MACRO_LIB) \
 	--sequential-libs $(REGEQ_SEQUENTIAL_LIBS) --combinational-libs $(REGEQ_COMBINATIONAL_LIBS) \
 	--hold scan_en=0 --ignore-output scan_out --jobs $(REGEQ_JOBS) --time-limit $(REGEQ_TIME_LIMIT)
 
@@ -30,7 +30,7 @@ REGEQ_BROKEN_DIR = $(REGEQ_DIR)/broken
 
 .PHONY: register-equivalence register-equivalence-fails
 
-register-equivalence: $(MACRO_LIB)
+register-equivalence: $(MACRO_LIB) $(RELEASE_DESIGN)
 	@$(REGEQ_COMPARE) --netlist $(REGEQ_NETLIST) --out $(REGEQ_DIR)
 
 # Invert the D input of one matcher flip-flop in a copy, then require the comparison to fail on it

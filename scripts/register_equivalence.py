@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Register comparison of a netlist with the RTL
+# Register comparison of a netlist with the RTL or with another netlist
 
 import argparse
 import json
@@ -55,7 +55,8 @@ RANGE = re.compile(r"\[(-?\d+):(-?\d+)\]")
 CELL_KIND = re.compile(r"\$_[A-Z0-9_]+$")
 
 # Files that a run writes, removed first so that none is left from an earlier run
-OUTPUTS = ("report.txt", "ast.json", "rtl.json", "rtl.json.registers", "netlist.json", "netlist.json.cells",
+OUTPUTS = ("report.txt", "results.json", "ast.json", "rtl.json", "rtl.json.registers", "netlist.json",
+           "netlist.json.cells", "reference.json", "reference.json.cells",
            "miter.json", "miter.aig", "miter.aig.map", "swept.aig", "abc_sweep.log", "abc_solve.log")
 
 
@@ -260,9 +261,10 @@ class Design:
 
 
 class Register:
-    def __init__(self, design, name, cells, data, clock, flop=True):
+    def __init__(self, design, name, cells, data, clock, flop=True, instance=None):
         self.design = design
         self.name = name
+        self.instance = instance
         self.aliases = [name]
         self.cells = cells
         self.data = data
@@ -398,7 +400,7 @@ def netlist_registers(design, models, held_bits):
             continue
         split = next((p for p in range(len(name) - 1, 0, -1) if name[p] == "." and name[p + 1:] in models), None)
         if split is None or not name.startswith("$flatten\\"):
-            raise Failure(f"netlist: state cell {name} is not part of a library cell")
+            raise Failure(f"{design.label}: state cell {name} is not part of a library cell")
         by_instance[name[len("$flatten\\"):split]].append((name, models[name[split + 1:]]))
 
     registers = []
@@ -406,7 +408,7 @@ def netlist_registers(design, models, held_bits):
         def pin_bit(pin):
             netname = f"{instance}.{pin}"
             if netname not in design.netnames:
-                raise Failure(f"netlist: pin {pin} of {instance} not found")
+                raise Failure(f"{design.label}: pin {pin} of {instance} not found")
             return design.netnames[netname]["bits"][0]
 
         # Find the pin that each state cell loads, with the held inputs applied
@@ -415,17 +417,17 @@ def netlist_registers(design, models, held_bits):
             held = {pin: held_bits[pin_bit(pin)] for pin in model["pins"] if pin_bit(pin) in held_bits}
             pin, polarity = data_pin(model, held)
             if pin is None:
-                raise Failure(f"netlist: {instance} ({model['cell_type']}) does not load a single pin "
+                raise Failure(f"{design.label}: {instance} ({model['cell_type']}) does not load a single pin "
                               f"with {', '.join(sorted(held)) or 'no pin'} held")
             members.append((name, design.cells[name]["connections"]["Q"][0], polarity))
             data.add(pin_bit(pin))
             port, inverted, gates = design.clock_root(pin_bit(model["clock_pin"]), instance)
             clocks.add((port, inverted ^ model["clock_inverted"], tuple(gates), model["flop"]))
         if len(data) != 1 or len(clocks) != 1:
-            raise Failure(f"netlist: the state cells of {instance} do not share one data pin and clock")
+            raise Failure(f"{design.label}: the state cells of {instance} do not share one data pin and clock")
         port, inverted, gates, flop = clocks.pop()
         registers.append(Register(design, CELL_KIND.sub("", instance), members, data.pop(),
-                                  (port, inverted, list(gates)), flop))
+                                  (port, inverted, list(gates)), flop, instance))
     return registers
 
 
@@ -580,7 +582,20 @@ def solve(out, count, conflicts, time_limit):
 
 # Comparison
 
-def compare(args):
+class Comparison:
+    def __init__(self, reference, netlist):
+        self.reference = reference
+        self.netlist = netlist
+        self.problems = []
+        self.pairs = []
+        self.points = []
+        self.names = []
+        self.verdicts = []
+        self.unread, self.constant, self.read = [], [], []
+        self.unknown = {}
+
+
+def prepare(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for name in OUTPUTS:
@@ -591,16 +606,272 @@ def compare(args):
     if not Path(args.design).is_file():
         raise Failure(f"missing input {args.design}")
     description = json.loads(Path(args.design).read_text())
-    top, sources, macros = description["top"], description["files"], set(description.get("macros", []))
-    for path in [args.netlist, args.macro_lib, *args.sequential_libs, *args.combinational_libs, *sources]:
+    return out, held, description
+
+
+def check_inputs(paths):
+    for path in paths:
         if not Path(path).is_file():
             raise Failure(f"missing input {path}")
+
+
+def yosys_environment(args, top, netlist, sources=()):
+    return dict(REGEQ_TOP=top, REGEQ_SOURCES=" ".join(sources), REGEQ_MACRO_LIB=args.macro_lib,
+                REGEQ_SEQUENTIAL_LIBS=" ".join(args.sequential_libs),
+                REGEQ_COMBINATIONAL_LIBS=" ".join(args.combinational_libs), REGEQ_NETLIST=netlist)
+
+
+def held_bits(held, design, other):
+    bits = {}
+    for port, value in held.items():
+        if port not in design.ports or port not in other.ports:
+            raise Failure(f"held input {port} is missing in a design")
+        bits.update(dict.fromkeys(design.ports[port]["bits"], int(value)))
+    return bits
+
+
+def read_netlist(label, path, top, macros, held, other):
+    design = Design(label, read_module(path, top), macros)
+    models = cell_models(json.loads(Path(f"{path}.cells").read_text()))
+    registers = netlist_registers(design, models, held_bits(held, design, other or design))
+    say(f"{label} has {sum(r.flop for r in registers)} flip-flops and {sum(not r.flop for r in registers)} latches")
+    return design, registers
+
+
+def prove(reference, reference_regs, netlist, net_regs, held, args, out, environment, changes_allowed=False):
+    result = Comparison(reference, netlist)
+    problems = result.problems
+    macros = reference.macros
+
+    # Pair by name, then check that each pair shares a clock
+    problems += pair(reference_regs, net_regs)
+    pairs = result.pairs = [(r.partner, r) for r in net_regs if r.partner]
+    for reference_reg, net_reg in pairs:
+        if (reference_reg.clock, reference_reg.edge) != (net_reg.clock, net_reg.edge):
+            problems.append(f"{net_reg.name} is clocked by the {net_reg.edge} edge of {net_reg.clock}, "
+                            f"its {reference.label} bit by the {reference_reg.edge} edge of {reference_reg.clock}")
+    say(f"paired {len(pairs)} register bits by name")
+
+    # Compare ports and macros
+    if {p: (i["direction"], len(i["bits"])) for p, i in reference.ports.items()} != \
+            {p: (i["direction"], len(i["bits"])) for p, i in netlist.ports.items()}:
+        raise Failure(f"the {reference.label} and the {netlist.label} have different ports")
+    reference_macros = sorted(n for n, c in reference.cells.items() if c["type"] in macros)
+    if reference_macros != sorted(n for n, c in netlist.cells.items() if c["type"] in macros):
+        raise Failure(f"the {reference.label} and the {netlist.label} have different macros")
+    points = result.points
+    for port, info in reference.ports.items():
+        if info["direction"] == "output" and port not in args.ignore_output:
+            for index, bit in enumerate(info["bits"]):
+                points.append(("output", bit_name(port, len(info["bits"]), index), bit,
+                               netlist.ports[port]["bits"][index]))
+
+    # Compare macro inputs, except clocks, which must come from the same port
+    clock_ports = {r.clock for r in reference_regs + net_regs}
+    for name in reference_macros:
+        for pin, direction in reference.cells[name]["port_directions"].items():
+            if direction != "input":
+                continue
+            bits = [side.cells[name]["connections"][pin] for side in (reference, netlist)]
+            roots = []
+            for side, side_bits in zip((reference, netlist), bits):
+                try:
+                    roots.append(side.clock_root(side_bits[0], f"{name}.{pin}"))
+                except Failure:
+                    roots.append(None)
+            if roots[0] and roots[0][0] in clock_ports:
+                if roots[0] != roots[1] or roots[0][2]:
+                    problems.append(f"macro pin {name}.{pin} is clocked from {roots[0]} in the {reference.label} "
+                                    f"and {roots[1]} in the {netlist.label}")
+                continue
+            for index in range(len(bits[0])):
+                points.append(("macro", f"{name}.{bit_name(pin, len(bits[0]), index)}", bits[0][index], bits[1][index]))
+
+    # Sort unpaired state into unread, constant and read
+    unread, constant, read = result.unread, result.constant, result.read
+    for side, registers in ((reference, reference_regs), (netlist, net_regs)):
+        unpaired = [r for r in registers if not r.partner]
+        starts = [point[2 if side is reference else 3] for point in points]
+        for register in registers:
+            if register.partner:
+                starts += [register.data] + [b for group in register.enables for b in group]
+        observed = read_bits(side, starts, unpaired)
+        for register in unpaired:
+            if not any(bit in observed for bit in register.outputs()):
+                unread.append(register)
+            elif register.data in ("0", "1"):
+                constant.append(register)
+            else:
+                read.append(register)
+                if not changes_allowed:
+                    problems.append(f"{side.label} register {register.name} has no partner and is read")
+    say(f"{len(unread)} unpaired state elements are unread, {len(constant)} constant, {len(read)} read")
+    for problem in problems[:PRINTED]:
+        say(f"problem: {problem}")
+
+    # Build the miter: shared inputs, state and macro read data, one output for each compare point
+    miter = Miter()
+    mappings = {reference.label: {}, netlist.label: {}}
+    for port, info in reference.ports.items():
+        if info["direction"] != "input":
+            continue
+        bits = [held[port]] * len(info["bits"]) if port in held else [miter.bit() for _ in info["bits"]]
+        if port not in held:
+            miter.port(port, "input", bits)
+        for side in (reference, netlist):
+            mappings[side.label].update(zip(side.ports[port]["bits"], bits))
+
+    # Share each pair's state, complemented where a netlist's cell holds the complement
+    state = [miter.bit() for _ in pairs]
+    miter.port("state", "input", state)
+    for pair_regs, bit in zip(pairs, state):
+        for register in pair_regs:
+            inverted = None
+            for _, output, polarity in register.cells:
+                if polarity and inverted is None:
+                    inverted = miter.gate("$_NOT_", A=bit)
+                mappings[register.design.label][output] = inverted if polarity else bit
+
+    # Share the macros' read data
+    macro_data = []
+    for name in reference_macros:
+        for pin, direction in reference.cells[name]["port_directions"].items():
+            if direction == "input":
+                continue
+            for reference_bit, net_bit in zip(reference.cells[name]["connections"][pin],
+                                              netlist.cells[name]["connections"][pin]):
+                macro_data.append(miter.bit())
+                mappings[reference.label][reference_bit] = mappings[netlist.label][net_bit] = macro_data[-1]
+    miter.port("macro_data", "input", macro_data)
+
+    # Free the gated clocks, which only a latch's own clock inverter reads, and unpaired state
+    gated = {}
+    for side in (reference, netlist):
+        for name, cell in side.cells.items():
+            if side.kind(cell) == "clock gate":
+                gated.setdefault(name, miter.bit())
+                mappings[side.label][cell["connections"]["GCLK"][0]] = gated[name]
+    miter.port("gated_clocks", "input", list(gated.values()))
+    free = []
+    for register in unread + read:
+        for output in register.outputs():
+            free.append(miter.bit())
+            mappings[register.design.label][output] = free[-1]
+    miter.port("unpaired", "input", free)
+    for register in constant:
+        for _, output, polarity in register.cells:
+            mappings[register.design.label][output] = str(int(register.data) ^ polarity)
+
+    # Copy the logic of both sides and compare
+    maps = {side.label: miter.copy(side, mappings[side.label], [n for n, c in side.cells.items()
+                                                                if side.kind(c) == "logic"])
+            for side in (reference, netlist)}
+    names, differs = result.names, []
+    for (reference_reg, net_reg), bit in zip(pairs, state):
+        names.append(("register", net_reg.name))
+        differs.append(miter.gate("$_XOR_", A=miter.next_state(maps[reference.label], reference_reg, bit),
+                                  B=miter.next_state(maps[netlist.label], net_reg, bit)))
+    for kind, name, reference_bit, net_bit in points:
+        names.append((kind, name))
+        differs.append(miter.gate("$_XOR_", A=maps[reference.label](reference_bit), B=maps[netlist.label](net_bit)))
+    miter.port("differs", "output", differs)
+    miter.write(out / "miter.json")
+    result.unknown = miter.unknown
+    for label, count in miter.unknown.items():
+        say(f"{count} unknown values of the {label} taken as 0")
+    say(f"built the miter of {len(pairs)} register bits and {len(points)} outputs and macro pins, "
+        f"{len(miter.cells)} cells, {elapsed()}")
+
+    # Map it to an AIG and find each compare point's output
+    run_yosys("miter", out / "miter.aig", dict(REGEQ_MITER=str(out / "miter.json"), **environment), out / "miter.log")
+    order = {}
+    for line in (out / "miter.aig.map").read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "output" and fields[3] == "differs":
+            order[int(fields[1])] = int(fields[2])
+    if sorted(order.values()) != list(range(len(differs))):
+        raise Failure("the AIG does not keep every compare point")
+
+    # Prove
+    found = solve(out, len(order), args.conflicts, args.time_limit)
+    result.verdicts = [None] * len(differs)
+    for position, index in order.items():
+        result.verdicts[index] = found[position]
+    return result
+
+
+def conditions(held, args):
+    held_text = ", ".join(f"{k} held at {v}" for k, v in held.items())
+    return (f"{held_text}, {', '.join(args.ignore_output) or 'no output'} not compared, "
+            f"macro read data shared, clock gates taken as enables")
+
+
+def write_report(out, title, result, changes_allowed=False):
+    reference, netlist = result.reference, result.netlist
+    registers = result.verdicts[:len(result.pairs)]
+    others = result.verdicts[len(result.pairs):]
+    unread, constant, read, problems = result.unread, result.constant, result.read, result.problems
+    if changes_allowed:
+        passed = "undecided" not in result.verdicts and not problems
+    else:
+        passed = registers.count("equal") == len(result.pairs) and others.count("equal") == len(result.points) \
+            and not problems
+    lines = [
+        *title,
+        "",
+        f"{'Register bits':<30}{'Count':>8}",
+        f"{'compared':<30}{len(result.pairs):>8}",
+        f"{'  proved equal':<30}{registers.count('equal'):>8}",
+        f"{'  different':<30}{registers.count('different'):>8}",
+        f"{'  undecided':<30}{registers.count('undecided'):>8}",
+        f"{'unpaired':<30}{len(unread) + len(constant) + len(read):>8}",
+        f"{'  unread':<30}{len(unread):>8}",
+        f"{'  constant':<30}{len(constant):>8}",
+        f"{'  read':<30}{len(read):>8}",
+        "",
+        f"{'Outputs and macro pins':<30}{'Count':>8}",
+        f"{'compared':<30}{len(result.points):>8}",
+        f"{'  proved equal':<30}{others.count('equal'):>8}",
+        f"{'  different':<30}{others.count('different'):>8}",
+        f"{'  undecided':<30}{others.count('undecided'):>8}",
+        "",
+    ]
+    lines += [f"unknown {reference.label} values taken as 0: {result.unknown[reference.label]}",
+              f"unknown {netlist.label} values taken as 0: {result.unknown[netlist.label]}", ""]
+    findings = [f"{verdict} {kind} {name}" for verdict in ("different", "undecided")
+                for (kind, name), verdict_found in zip(result.names, result.verdicts) if verdict_found == verdict]
+    findings += [f"problem: {problem}" for problem in problems]
+    lines += findings
+    if changes_allowed:
+        lines += [f"read {r.design.label} {r.described()}: no partner" for r in read]
+    lines += [f"unread {r.design.label} {r.described()}: no path to a compared register, output or macro pin"
+              for r in unread]
+    lines += [f"constant {r.design.label} {r.described()}: its next state is {r.data}, so it is taken as {r.data}"
+              for r in constant]
+    lines += ["", "PASS" if passed else "FAIL"]
+    (out / "report.txt").write_text("\n".join(lines) + "\n")
+
+    for finding in findings[:PRINTED]:
+        say(finding)
+    if len(findings) > PRINTED:
+        say(f"{len(findings) - PRINTED} more in the report")
+    say(f"report in {out / 'report.txt'}")
+    summary = (f"{registers.count('equal')} of {len(result.pairs)} register bits proved equal, "
+               f"{registers.count('different')} different, {registers.count('undecided')} undecided, "
+               f"{len(unread) + len(constant)} unpaired and unread or constant, {len(read)} unpaired and read, "
+               f"{others.count('equal')} of {len(result.points)} outputs and macro pins equal, {elapsed()}")
+    print(f"register-equivalence: {'PASS' if passed else 'FAIL'} {summary}", flush=True)
+    return passed
+
+
+def compare(args):
+    out, held, description = prepare(args)
+    top, sources, macros = description["top"], description["files"], set(description.get("macros", []))
+    check_inputs([args.netlist, args.macro_lib, *args.sequential_libs, *args.combinational_libs, *sources])
     say(f"comparing {args.netlist} with the RTL of {top}, {', '.join(f'{k} held at {v}' for k, v in held.items())}")
 
     # Read both designs side by side
-    environment = dict(REGEQ_TOP=top, REGEQ_SOURCES=" ".join(sources), REGEQ_MACRO_LIB=args.macro_lib,
-                       REGEQ_SEQUENTIAL_LIBS=" ".join(args.sequential_libs),
-                       REGEQ_COMBINATIONAL_LIBS=" ".join(args.combinational_libs), REGEQ_NETLIST=args.netlist)
+    environment = yosys_environment(args, top, args.netlist, sources)
 
     def read_rtl():
         run_yosys("ast", out / "ast.json", environment, out / "ast.log", stdout=out / "ast.json")
@@ -622,218 +893,56 @@ def compare(args):
     say(f"RTL has {len(rtl_regs)} register bits")
 
     # Find the netlist's flip-flops and latches, with the held inputs applied
-    netlist = Design("netlist", read_module(out / "netlist.json", top), macros)
-    models = cell_models(json.loads((out / "netlist.json.cells").read_text()))
-    held_bits = {}
-    for port, value in held.items():
-        if port not in netlist.ports or port not in rtl.ports:
-            raise Failure(f"held input {port} is missing in a design")
-        held_bits.update(dict.fromkeys(netlist.ports[port]["bits"], int(value)))
-    net_regs = netlist_registers(netlist, models, held_bits)
-    say(f"netlist has {sum(r.flop for r in net_regs)} flip-flops and {sum(not r.flop for r in net_regs)} latches")
+    netlist, net_regs = read_netlist("netlist", out / "netlist.json", top, macros, held, rtl)
 
-    # Pair by name, then check that each pair shares a clock
-    problems = pair(rtl_regs, net_regs)
-    pairs = [(r.partner, r) for r in net_regs if r.partner]
-    for rtl_reg, net_reg in pairs:
-        if (rtl_reg.clock, rtl_reg.edge) != (net_reg.clock, net_reg.edge):
-            problems.append(f"{net_reg.name} is clocked by the {net_reg.edge} edge of {net_reg.clock}, "
-                            f"its RTL bit by the {rtl_reg.edge} edge of {rtl_reg.clock}")
-    say(f"paired {len(pairs)} register bits by name")
+    result = prove(rtl, rtl_regs, netlist, net_regs, held, args, out, environment)
+    title = [f"Register comparison of {args.netlist} with the RTL of {top}", conditions(held, args)]
+    return 0 if write_report(out, title, result) else 1
 
-    # Compare ports and macros
-    if {p: (i["direction"], len(i["bits"])) for p, i in rtl.ports.items()} != \
-            {p: (i["direction"], len(i["bits"])) for p, i in netlist.ports.items()}:
-        raise Failure("the RTL and the netlist have different ports")
-    rtl_macros = sorted(n for n, c in rtl.cells.items() if c["type"] in macros)
-    if rtl_macros != sorted(n for n, c in netlist.cells.items() if c["type"] in macros):
-        raise Failure("the RTL and the netlist have different macros")
-    points = []
-    for port, info in rtl.ports.items():
-        if info["direction"] == "output" and port not in args.ignore_output:
-            for index, bit in enumerate(info["bits"]):
-                points.append(("output", bit_name(port, len(info["bits"]), index), bit,
-                               netlist.ports[port]["bits"][index]))
 
-    # Compare macro inputs, except clocks, which must come from the same port
-    clock_ports = {r.clock for r in rtl_regs + net_regs}
-    for name in rtl_macros:
-        for pin, direction in rtl.cells[name]["port_directions"].items():
-            if direction != "input":
-                continue
-            bits = [side.cells[name]["connections"][pin] for side in (rtl, netlist)]
-            roots = []
-            for side, side_bits in zip((rtl, netlist), bits):
-                try:
-                    roots.append(side.clock_root(side_bits[0], f"{name}.{pin}"))
-                except Failure:
-                    roots.append(None)
-            if roots[0] and roots[0][0] in clock_ports:
-                if roots[0] != roots[1] or roots[0][2]:
-                    problems.append(f"macro pin {name}.{pin} is clocked from {roots[0]} in the RTL "
-                                    f"and {roots[1]} in the netlist")
-                continue
-            for index in range(len(bits[0])):
-                points.append(("macro", f"{name}.{bit_name(pin, len(bits[0]), index)}", bits[0][index], bits[1][index]))
+def register_record(register):
+    return dict(name=register.name, instance=register.instance, clock=register.clock, edge=register.edge,
+                gates=register.gates)
 
-    # Sort unpaired state into unread, constant and read
-    unread, constant, read = [], [], []
-    for side, registers in ((rtl, rtl_regs), (netlist, net_regs)):
-        unpaired = [r for r in registers if not r.partner]
-        starts = [point[2 if side is rtl else 3] for point in points]
-        for register in registers:
-            if register.partner:
-                starts += [register.data] + [b for group in register.enables for b in group]
-        observed = read_bits(side, starts, unpaired)
-        for register in unpaired:
-            if not any(bit in observed for bit in register.outputs()):
-                unread.append(register)
-            elif register.data in ("0", "1"):
-                constant.append(register)
-            else:
-                read.append(register)
-                problems.append(f"{side.label} register {register.name} has no partner and is read")
-    say(f"{len(unread)} unpaired state elements are unread, {len(constant)} constant, {len(read)} read")
-    for problem in problems[:PRINTED]:
-        say(f"problem: {problem}")
 
-    # Build the miter: shared inputs, state and macro read data, one output for each compare point
-    miter = Miter()
-    mappings = {rtl.label: {}, netlist.label: {}}
-    for port, info in rtl.ports.items():
-        if info["direction"] != "input":
-            continue
-        bits = [held[port]] * len(info["bits"]) if port in held else [miter.bit() for _ in info["bits"]]
-        if port not in held:
-            miter.port(port, "input", bits)
-        for side in (rtl, netlist):
-            mappings[side.label].update(zip(side.ports[port]["bits"], bits))
+def compare_netlists(args):
+    out, held, description = prepare(args)
+    top, macros = description["top"], set(description.get("macros", []))
+    check_inputs([args.reference, args.netlist, args.macro_lib, *args.sequential_libs, *args.combinational_libs])
+    say(f"comparing {args.netlist} with {args.reference}, {', '.join(f'{k} held at {v}' for k, v in held.items())}")
 
-    # Share each pair's state, complemented where the netlist's cell holds the complement
-    state = [miter.bit() for _ in pairs]
-    miter.port("state", "input", state)
-    for (rtl_reg, net_reg), bit in zip(pairs, state):
-        mappings[rtl.label][rtl_reg.outputs()[0]] = bit
-        inverted = None
-        for _, output, polarity in net_reg.cells:
-            if polarity and inverted is None:
-                inverted = miter.gate("$_NOT_", A=bit)
-            mappings[netlist.label][output] = inverted if polarity else bit
+    # Read both netlists side by side
+    environment = yosys_environment(args, top, args.netlist)
+    say("reading both netlists")
+    with ThreadPoolExecutor(max_workers=min(2, args.jobs)) as pool:
+        jobs = [pool.submit(run_yosys, "netlist", out / "reference.json",
+                            dict(environment, REGEQ_NETLIST=args.reference), out / "reference.log"),
+                pool.submit(run_yosys, "netlist", out / "netlist.json", environment, out / "netlist.log")]
+        for job in jobs:
+            job.result()
+    say(f"read both netlists, {elapsed()}")
+    reference, reference_regs = read_netlist("reference", out / "reference.json", top, macros, held, None)
+    netlist, net_regs = read_netlist("netlist", out / "netlist.json", top, macros, held, reference)
 
-    # Share the macros' read data
-    macro_data = []
-    for name in rtl_macros:
-        for pin, direction in rtl.cells[name]["port_directions"].items():
-            if direction == "input":
-                continue
-            for rtl_bit, net_bit in zip(rtl.cells[name]["connections"][pin], netlist.cells[name]["connections"][pin]):
-                macro_data.append(miter.bit())
-                mappings[rtl.label][rtl_bit] = mappings[netlist.label][net_bit] = macro_data[-1]
-    miter.port("macro_data", "input", macro_data)
+    result = prove(reference, reference_regs, netlist, net_regs, held, args, out, environment, args.changes_allowed)
+    title = [f"Register comparison of {args.netlist} with {args.reference}",
+             conditions(held, args) + (", differences listed as changes" if args.changes_allowed else "")]
+    passed = write_report(out, title, result, args.changes_allowed)
 
-    # Free the gated clocks, which only a latch's own clock inverter reads, and unpaired state
-    gated = {}
-    for side in (rtl, netlist):
-        for name, cell in side.cells.items():
-            if side.kind(cell) == "clock gate":
-                gated.setdefault(name, miter.bit())
-                mappings[side.label][cell["connections"]["GCLK"][0]] = gated[name]
-    miter.port("gated_clocks", "input", list(gated.values()))
-    free = []
-    for register in unread + read:
-        for output in register.outputs():
-            free.append(miter.bit())
-            mappings[register.design.label][output] = free[-1]
-    miter.port("unpaired", "input", free)
-    for register in constant:
-        for _, output, polarity in register.cells:
-            mappings[register.design.label][output] = str(int(register.data) ^ polarity)
-
-    # Copy the logic of both sides and compare
-    maps = {side.label: miter.copy(side, mappings[side.label], [n for n, c in side.cells.items()
-                                                                if side.kind(c) == "logic"])
-            for side in (rtl, netlist)}
-    names, differs = [], []
-    for (rtl_reg, net_reg), bit in zip(pairs, state):
-        names.append(("register", net_reg.name))
-        differs.append(miter.gate("$_XOR_", A=miter.next_state(maps[rtl.label], rtl_reg, bit),
-                                  B=miter.next_state(maps[netlist.label], net_reg, bit)))
-    for kind, name, rtl_bit, net_bit in points:
-        names.append((kind, name))
-        differs.append(miter.gate("$_XOR_", A=maps[rtl.label](rtl_bit), B=maps[netlist.label](net_bit)))
-    miter.port("differs", "output", differs)
-    miter.write(out / "miter.json")
-    for label, count in miter.unknown.items():
-        say(f"{count} unknown values of the {label} taken as 0")
-    say(f"built the miter of {len(pairs)} register bits and {len(points)} outputs and macro pins, "
-        f"{len(miter.cells)} cells, {elapsed()}")
-
-    # Map it to an AIG and find each compare point's output
-    run_yosys("miter", out / "miter.aig", dict(REGEQ_MITER=str(out / "miter.json"), **environment), out / "miter.log")
-    order = {}
-    for line in (out / "miter.aig.map").read_text().splitlines():
-        fields = line.split()
-        if fields[0] == "output" and fields[3] == "differs":
-            order[int(fields[1])] = int(fields[2])
-    if sorted(order.values()) != list(range(len(differs))):
-        raise Failure("the AIG does not keep every compare point")
-
-    # Prove
-    found = solve(out, len(order), args.conflicts, args.time_limit)
-    verdicts = [None] * len(differs)
-    for position, index in order.items():
-        verdicts[index] = found[position]
-
-    # Report
-    registers = verdicts[:len(pairs)]
-    others = verdicts[len(pairs):]
-    passed = registers.count("equal") == len(pairs) and others.count("equal") == len(points) and not problems
-    held_text = ", ".join(f"{k} held at {v}" for k, v in held.items())
-    lines = [
-        f"Register comparison of {args.netlist} with the RTL of {top}",
-        f"{held_text}, {', '.join(args.ignore_output) or 'no output'} not compared, "
-        f"macro read data shared, clock gates taken as enables",
-        "",
-        f"{'Register bits':<30}{'Count':>8}",
-        f"{'compared':<30}{len(pairs):>8}",
-        f"{'  proved equal':<30}{registers.count('equal'):>8}",
-        f"{'  different':<30}{registers.count('different'):>8}",
-        f"{'  undecided':<30}{registers.count('undecided'):>8}",
-        f"{'unpaired':<30}{len(unread) + len(constant) + len(read):>8}",
-        f"{'  unread':<30}{len(unread):>8}",
-        f"{'  constant':<30}{len(constant):>8}",
-        f"{'  read':<30}{len(read):>8}",
-        "",
-        f"{'Outputs and macro pins':<30}{'Count':>8}",
-        f"{'compared':<30}{len(points):>8}",
-        f"{'  proved equal':<30}{others.count('equal'):>8}",
-        f"{'  different':<30}{others.count('different'):>8}",
-        f"{'  undecided':<30}{others.count('undecided'):>8}",
-        "",
-    ]
-    lines += [f"unknown RTL values taken as 0: {miter.unknown[rtl.label]}",
-              f"unknown netlist values taken as 0: {miter.unknown[netlist.label]}", ""]
-    findings = [f"{verdict} {kind} {name}" for verdict in ("different", "undecided")
-                for (kind, name), result in zip(names, verdicts) if result == verdict]
-    findings += [f"problem: {problem}" for problem in problems]
-    lines += findings
-    lines += [f"unread {r.design.label} {r.described()}: no path to a compared register, output or macro pin"
-              for r in unread]
-    lines += [f"constant {r.design.label} {r.described()}: its next state is {r.data}, so it is taken as {r.data}"
-              for r in constant]
-    lines += ["", "PASS" if passed else "FAIL"]
-    (out / "report.txt").write_text("\n".join(lines) + "\n")
-
-    for finding in findings[:PRINTED]:
-        say(finding)
-    if len(findings) > PRINTED:
-        say(f"{len(findings) - PRINTED} more in the report")
-    say(f"report in {out / 'report.txt'}")
-    summary = (f"{registers.count('equal')} of {len(pairs)} register bits proved equal, "
-               f"{registers.count('different')} different, {registers.count('undecided')} undecided, "
-               f"{len(unread) + len(constant)} unpaired and unread or constant, {len(read)} unpaired and read, "
-               f"{others.count('equal')} of {len(points)} outputs and macro pins equal, {elapsed()}")
-    print(f"register-equivalence: {'PASS' if passed else 'FAIL'} {summary}", flush=True)
+    # Write the verdicts for scripts that act on them
+    registers = result.verdicts[:len(result.pairs)]
+    others = zip(result.names[len(result.pairs):], result.verdicts[len(result.pairs):])
+    unpaired = [(r, "unread") for r in result.unread] + [(r, "constant") for r in result.constant] + \
+        [(r, "read") for r in result.read]
+    results = dict(
+        reference=args.reference, netlist=args.netlist, passed=passed,
+        registers=[dict(name=net_reg.name, verdict=verdict, reference=register_record(reference_reg),
+                        netlist=register_record(net_reg))
+                   for (reference_reg, net_reg), verdict in zip(result.pairs, registers)],
+        unpaired=[dict(side=r.design.label, use=use, flop=r.flop, **register_record(r)) for r, use in unpaired],
+        points=[dict(kind=kind, name=name, verdict=verdict) for (kind, name), verdict in others],
+        problems=result.problems)
+    (out / "results.json").write_text(json.dumps(results, indent=1) + "\n")
     return 0 if passed else 1
 
 
@@ -862,21 +971,31 @@ def invert_data(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a netlist with the RTL register by register")
+    parser = argparse.ArgumentParser(description="Compare a netlist with the RTL or with another netlist, "
+                                                 "register by register")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    run = commands.add_parser("compare", help="compare a netlist with the RTL")
-    run.add_argument("--netlist", required=True)
-    run.add_argument("--design", default="design.json")
-    run.add_argument("--out", required=True)
-    run.add_argument("--macro-lib", required=True)
-    run.add_argument("--sequential-libs", nargs="+", required=True)
-    run.add_argument("--combinational-libs", nargs="+", required=True)
-    run.add_argument("--hold", nargs="*", default=[], help="input held at a value, as PORT=VALUE")
-    run.add_argument("--ignore-output", nargs="*", default=[])
-    run.add_argument("--jobs", type=int, default=2, help="processes at once")
-    run.add_argument("--conflicts", type=int, default=1000000, help="conflict limit of each remaining compare point")
-    run.add_argument("--time-limit", type=int, default=600, help="seconds for each solver run")
+    # Options of both comparisons
+    common = argparse.ArgumentParser(add_help=False)
+    common.add_argument("--netlist", required=True)
+    common.add_argument("--design", default="design.json")
+    common.add_argument("--out", required=True)
+    common.add_argument("--macro-lib", required=True)
+    common.add_argument("--sequential-libs", nargs="+", required=True)
+    common.add_argument("--combinational-libs", nargs="+", required=True)
+    common.add_argument("--hold", nargs="*", default=[], help="input held at a value, as PORT=VALUE")
+    common.add_argument("--ignore-output", nargs="*", default=[])
+    common.add_argument("--jobs", type=int, default=2, help="processes at once")
+    common.add_argument("--conflicts", type=int, default=1000000, help="conflict limit of each remaining compare point")
+    common.add_argument("--time-limit", type=int, default=600, help="seconds for each solver run")
+
+    commands.add_parser("compare", parents=[common], help="compare a netlist with the RTL")
+
+    netlists = commands.add_parser("compare-netlists", parents=[common],
+                                   help="compare a netlist with a reference netlist of the same design")
+    netlists.add_argument("--reference", required=True)
+    netlists.add_argument("--changes-allowed", action="store_true",
+                          help="list different and unpaired registers as changes, and fail only on undecided points")
 
     invert = commands.add_parser("invert-data", help="copy a netlist with one flip-flop's D input inverted")
     invert.add_argument("--netlist", required=True)
@@ -885,17 +1004,19 @@ def main():
     invert.add_argument("--output", required=True)
 
     args = parser.parse_args()
+    commands = {"compare": compare, "compare-netlists": compare_netlists, "invert-data": invert_data}
     try:
-        return compare(args) if args.command == "compare" else invert_data(args)
+        return commands[args.command](args)
     except Failure as failure:
         message, details = str(failure), failure.details
     except Exception as error:
         message, details = f"the comparison stopped: {type(error).__name__}: {error}", []
     for line in details:
         print(line)
-    if args.command == "compare":
+    if args.command != "invert-data":
+        reference = "the RTL" if args.command == "compare" else args.reference
         Path(args.out).mkdir(parents=True, exist_ok=True)
-        (Path(args.out) / "report.txt").write_text(f"Register comparison of {args.netlist} with the RTL\n\n"
+        (Path(args.out) / "report.txt").write_text(f"Register comparison of {args.netlist} with {reference}\n\n"
                                                    f"FAIL {message}\n")
     print(f"register-equivalence: FAIL {message}", flush=True)
     return 1

@@ -54,6 +54,14 @@ switch $step {
         yosys write_json $output
     }
 
+    cells {
+        # Read a netlist cell by cell, with every library cell and the macro as a black box
+        yosys read_liberty -lib -ignore_redef {*}$sequential_libs {*}$::env(REGEQ_COMBINATIONAL_LIBS) $macro_lib
+        yosys read_verilog $::env(REGEQ_NETLIST)
+        yosys hierarchy -check -top $top
+        yosys write_json $output
+    }
+
     miter {
         # Map the miter to an and-inverter graph
         yosys read_json $::env(REGEQ_MITER)

@@ -7,9 +7,9 @@ endif
 
 VIEWS_DIR = build/views
 CELL_MIX_DIR = build/cell-mix
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_DB = $(RELEASE_RESULTS)/6_final.odb
+FINAL_GDS = $(RELEASE_RESULTS)/6_final.gds
+FINAL_DEF = $(RELEASE_RESULTS)/6_final.def
 FLOORPLAN_DB = $(FLOW_RESULTS)/2_floorplan.odb
 
 SHIFT_SDC = constraints/lce_shift.sdc

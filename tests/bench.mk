@@ -4,24 +4,25 @@
 # and the reference model both at depth 8.
 BENCH_DEPTH8_DIR = build/bench-depth8
 BENCH_DEPTH8_RUNS = workload raw latency codes errors backpressure mreset
-BENCH_DEPTH8_RTL = $(shell jq -r '.files[]' design.json)
-BENCH_DEPTH8_MODELS = $(shell jq -r '.bench.files[] | select(startswith("models/"))' design.json)
-BENCH_DEPTH8_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
+BENCH_DEPTH8_RTL = $(shell jq -r '.files[]' $(RELEASE_DESIGN) 2>/dev/null)
+BENCH_DEPTH8_MODELS = $(shell jq -r '.bench.files[] | select(test("(^|/)models/"))' $(RELEASE_DESIGN) 2>/dev/null)
+BENCH_DEPTH8_PERIOD = $(shell jq -r '.clocks[0].period_ns' $(RELEASE_DESIGN) 2>/dev/null)
+BENCH_DEPTH8_TB = $(ECO_SRC)/tb
 
 .PHONY: bench-depth8
 
-bench-depth8:
+bench-depth8: $(RELEASE_DESIGN)
 	@mkdir -p $(BENCH_DEPTH8_DIR)
 
 # Copy the bench with both depths at 8
 	@echo "bench-depth8: writing the bench copy in $(BENCH_DEPTH8_DIR)"
 	sed -e 's/^  localparam int DEPTH = 16;$$/  localparam int DEPTH = 8;/' \
 		-e 's/^  lce dut ($$/  lce #(.DEPTH(8)) dut (/' \
-		tb/lce_tb.sv > $(BENCH_DEPTH8_DIR)/lce_tb.sv
+		$(BENCH_DEPTH8_TB)/lce_tb.sv > $(BENCH_DEPTH8_DIR)/lce_tb.sv
 	@grep -q '^  localparam int DEPTH = 8;$$' $(BENCH_DEPTH8_DIR)/lce_tb.sv || \
-		{ echo "bench-depth8: model depth not found in tb/lce_tb.sv"; exit 1; }
+		{ echo "bench-depth8: model depth not found in $(BENCH_DEPTH8_TB)/lce_tb.sv"; exit 1; }
 	@grep -q '^  lce #(.DEPTH(8)) dut ($$' $(BENCH_DEPTH8_DIR)/lce_tb.sv || \
-		{ echo "bench-depth8: lane instance not found in tb/lce_tb.sv"; exit 1; }
+		{ echo "bench-depth8: lane instance not found in $(BENCH_DEPTH8_TB)/lce_tb.sv"; exit 1; }
 
 # Model the clock gate cell by its function
 	@printf '%s\n' \
@@ -35,8 +36,8 @@ bench-depth8:
 	@echo "bench-depth8: building"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j 4 \
-		--Mdir $(BENCH_DEPTH8_DIR)/obj --top-module lce_tb -o bench -Irtl -Itb \
-		$(BENCH_DEPTH8_DIR)/clock_gate_cell.sv $(BENCH_DEPTH8_RTL) tb/lce_model_pkg.sv \
+		--Mdir $(BENCH_DEPTH8_DIR)/obj --top-module lce_tb -o bench -I$(ECO_SRC)/rtl -I$(BENCH_DEPTH8_TB) \
+		$(BENCH_DEPTH8_DIR)/clock_gate_cell.sv $(BENCH_DEPTH8_RTL) $(BENCH_DEPTH8_TB)/lce_model_pkg.sv \
 		$(BENCH_DEPTH8_DIR)/lce_tb.sv $(BENCH_DEPTH8_MODELS) > $(BENCH_DEPTH8_DIR)/build.log 2>&1 || \
 		{ tail -20 $(BENCH_DEPTH8_DIR)/build.log; echo "bench-depth8: build failed"; exit 1; }
 

@@ -1,0 +1,153 @@
+# Release 1.2 by functional ECO on release 1.1's routed database
+#
+# The repository's RTL, bench and layout scripts are release 1.1's, and
+# build that database unchanged. The line counters come in as a patch to a
+# copy of the sources, whose synthesized netlist is compared register by
+# register with release 1.1's and copied into the database by the stages
+# below, in a flow variant of its own.
+
+ifeq ($(FLOW_RESULTS),)
+$(error eco/eco.mk is included before FLOW_RESULTS is set)
+endif
+
+ECO_DIR = build/eco
+ECO_PATCHES = eco/line_counters.patch
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/lce/eco
+ECO_RECORD = runs/r19-release-1.2.rst
+START_DEF = $(FLOW_RESULTS)/6_final.def
+START_GDS = $(FLOW_RESULTS)/6_final.gds
+
+# The released layout and its design description
+RELEASE_RESULTS = $(ECO_RESULTS)
+RELEASE_DESIGN = $(ECO_DIR)/design.json
+release_design = $(if $(filter lce,$(1)),$(RELEASE_DESIGN),$(ECO_DIR)/grades/$(1)/design.json)
+
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco ECO_PATCH=$(CURDIR)/$(ECO_PATCH_DIR)/patch.tcl \
+	ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc
+
+.PHONY: eco-source eco-synth eco-start eco-start-fails eco-patch eco-patch-check eco-patch-db eco-place eco-route eco-repair eco-final eco-design
+
+# Patched copy of the sources
+eco-source: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv models/*.v)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb models design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-source: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+# Design descriptions of the patched copy, at each grade
+eco-design: $(foreach grade,$(GRADES),$(call release_design,$(grade)))
+
+$(RELEASE_DESIGN): $(ECO_SRC)/.patched scripts/grade_design.py
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json mclk $$(jq -r '.clocks[0].period_ns' $(ECO_SRC)/design.json) $@ \
+		--prefix $(ECO_SRC)/
+
+$(ECO_DIR)/grades/%/design.json: $(RELEASE_DESIGN) signoff/%.toml scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $(RELEASE_DESIGN) mclk $$(echo "$(call grade_period,$*)" | awk '{ print $$1 / 1000 }') $@
+
+# Synthesis of the patched RTL by the release's own script
+eco-synth: $(ECO_SYNTH_DIR)/built
+
+$(ECO_SYNTH_DIR)/built: $(RELEASE_DESIGN) tools/synth.tcl constraints/lce_func.sdc $(MACRO_LIB)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		SYNTH_SOURCES="$$(jq -r '.files[] | select(test("/rtl/"))' $(RELEASE_DESIGN) | tr '\n' ' ')"
+	touch $@
+
+# Start: release 1.1's database, rebuilt here, must be the released one
+eco-start: $(ECO_DIR)/start.ok
+
+$(ECO_DIR)/start.ok: $(START_DEF) $(START_GDS) $(ECO_RECORD) scripts/release_digest.py
+	mkdir -p $(ECO_DIR)
+	python3 scripts/release_digest.py --record $(ECO_RECORD) def=$(START_DEF) gds=$(START_GDS)
+	touch $@
+
+# Show the start check failing on a DEF that differs by one comment line
+eco-start-fails: $(START_DEF) $(START_GDS)
+	@mkdir -p $(ECO_DIR)/start-fails
+	@{ cat $(START_DEF); echo "# changed"; } > $(ECO_DIR)/start-fails/6_final.def
+	@if python3 scripts/release_digest.py --record $(ECO_RECORD) def=$(ECO_DIR)/start-fails/6_final.def \
+		gds=$(START_GDS) > $(ECO_DIR)/start-fails/check.log 2>&1; then \
+		echo "eco-start-fails: the start check passed a changed DEF"; exit 1; fi
+	@grep "differs from the record" $(ECO_DIR)/start-fails/check.log
+	@echo "eco-start-fails: the start check rejects the changed DEF, as it should"
+
+# Patch: the new and changed registers' cones, from the two netlists
+ECO_COMPARE_ARGS = --design design.json --macro-lib $(MACRO_LIB) --sequential-libs $(REGEQ_SEQUENTIAL_LIBS) \
+	--combinational-libs $(REGEQ_COMBINATIONAL_LIBS) --hold scan_en=0 --ignore-output scan_out \
+	--jobs $(REGEQ_JOBS) --time-limit $(REGEQ_TIME_LIMIT)
+
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+
+$(ECO_PATCH_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/built scripts/eco_patch.py scripts/register_equivalence.py \
+		scripts/register_equivalence.tcl $(MACRO_LIB)
+	python3 scripts/eco_patch.py patch --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_DIR)/lce.v --out $(ECO_PATCH_DIR) \
+		$(ECO_COMPARE_ARGS)
+
+# Rebuild release 1.2's function from release 1.1's netlist and the patch,
+# and see the comparison fail on a copy of the patch with two pins of the
+# cell that drives u_regs.req swapped
+eco-patch-check: $(ECO_PATCH_DIR)/patch.tcl
+	python3 scripts/eco_patch.py check --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_DIR)/lce.v \
+		--patch $(ECO_PATCH_DIR)/patch.json --out $(ECO_DIR)/patch-check $(ECO_COMPARE_ARGS)
+	@cell=$$(jq -r '.changed_registers[] | select(.name | startswith("u_regs.req")) | .pins.D.net as $$net | $$net' \
+		$(ECO_PATCH_DIR)/patch.json); \
+	driver=$$(jq -r --arg net "$$cell" '.cells[] | select(.pins.Y.net? == $$net) | .name' $(ECO_PATCH_DIR)/patch.json); \
+	pins=$$(jq -r --arg name "$$driver" '.cells[] | select(.name == $$name) | [.pins | keys[] | select(. != "Y")] | [first, last] | join(" ")' \
+		$(ECO_PATCH_DIR)/patch.json); \
+	test -n "$$driver" && test -n "$$pins" || { echo "eco-patch-check: no driver of u_regs.req in the patch"; exit 1; }; \
+	echo "eco-patch-check: swapping pins $$pins of $$driver"; \
+	python3 scripts/eco_patch.py swap-pins --patch $(ECO_PATCH_DIR)/patch.json --cell $$driver --pins $$pins \
+		--output $(ECO_DIR)/patch-check-fails/patch.json
+	@if python3 scripts/eco_patch.py check --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_DIR)/lce.v \
+		--patch $(ECO_DIR)/patch-check-fails/patch.json --out $(ECO_DIR)/patch-check-fails $(ECO_COMPARE_ARGS) \
+		> $(ECO_DIR)/patch-check-fails/check.log 2>&1; then \
+		echo "eco-patch-check: the check passed a patch with swapped pins"; exit 1; fi
+	@grep -q "^different register u_regs.req" $(ECO_DIR)/patch-check-fails/report.txt || \
+		{ echo "eco-patch-check: the check failed without naming u_regs.req"; exit 1; }
+	@echo "eco-patch-check: the check names u_regs.req as different on the bad patch, as it should"
+
+# Layout stages, each from the database that the one before saved
+$(ECO_RESULTS)/eco.sdc: constraints/lce_func.sdc
+	mkdir -p $(ECO_RESULTS)
+	cp $< $@
+
+eco-patch-db: $(ECO_RESULTS)/e1_patch.odb
+eco-place: $(ECO_RESULTS)/e2_place.odb
+eco-route: $(ECO_RESULTS)/e3_route.odb
+eco-repair: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/e1_patch.odb: $(ECO_DIR)/start.ok $(ECO_PATCH_DIR)/patch.tcl flow/eco_patch.tcl $(ECO_RESULTS)/eco.sdc
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=e1_patch
+	test -s $@
+
+$(ECO_RESULTS)/e2_place.odb: $(ECO_RESULTS)/e1_patch.odb flow/eco_place.tcl
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=e2_place
+	test -s $@
+
+$(ECO_RESULTS)/e3_route.odb: $(ECO_RESULTS)/e2_place.odb flow/eco_route.tcl
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=e3_route
+	test -s $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/e3_route.odb flow/eco_repair.tcl flow/cts_reports.tcl
+	rm -f $@
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=e4_repair
+	test -s $@
+
+# Extraction, final reports and GDS, by the flow's own final stage
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_layers.tcl flow/final_reports.tcl flow/cts_reports.tcl
+	$(ECO_FLOW) do-final do-gds
+
+$(START_DEF): $(START_GDS)
