@@ -147,6 +147,9 @@ set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
     if {[$master getType] == "BLOCK"} {
         lappend macros $inst
@@ -249,8 +252,9 @@ foreach {buffer bus} $bus_span {
     }
 }
 
-# Trace the scan chains from scan_in to scan_out, through port buffers and
-# the buffer and inverter trees that repair puts on busy nets
+# Trace the scan chains from scan_in to scan_out, through port buffers,
+# the buffer and inverter trees that repair puts on busy nets, and the
+# strings of hold buffers in a routed layout
 proc chain_next {net port depth} {
     set next {}
     foreach bterm [$net getBTerms] {
@@ -264,7 +268,7 @@ proc chain_next {net port depth} {
         set pin [[$iterm getMTerm] getName]
         if {($pin == "SI" && [string match SDF* $master]) || ($pin == "D" && [string match DLL* $master])} {
             lappend next $inst
-        } elseif {$pin == "A" && [regexp {^(BUF|INV|CKINV)} $master] && $depth < 8} {
+        } elseif {$pin == "A" && [regexp {^(BUF|INV|CKINV|HB)} $master] && $depth < 64} {
             set output [[$inst findITerm Y] getNet]
             if {$output != "NULL"} {
                 lappend next {*}[chain_next $output $port [expr {$depth + 1}]]
