@@ -3,7 +3,8 @@
 # Times sign-off's database and FF parasitics of one run with one mode's
 # constraints and writes the worst hold slack, in ps, of the paths from
 # ring_in, of the request into its rclk synchronizer, and of the data pins
-# of every clock leaf's flip-flops, one line each.
+# of every clock leaf's flip-flops with the net that feeds the leaf's
+# buffer, one line each.
 #
 # Environment: HOLD_ODB, HOLD_SPEF, HOLD_SDC, HOLD_OUT, HOLD_MACRO_LIB; the
 # functional constraints read LCE_MCLK_PERIOD themselves.
@@ -46,12 +47,12 @@ proc worst {pins} {
     return $slack
 }
 
-proc line {channel what slack count} {
-    puts $channel [format "%s\t%s\t%d" $what [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $count]
+proc line {channel what slack count {parent -}} {
+    puts $channel [format "%s\t%s\t%d\t%s" $what [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $count $parent]
 }
 
 set channel [open $::env(HOLD_OUT) w]
-puts $channel "# FF hold, [file tail $::env(HOLD_SDC)]: item, worst slack in ps, endpoints"
+puts $channel "# FF hold, [file tail $::env(HOLD_SDC)]: item, worst slack in ps, endpoints, the leaf's parent net"
 
 # Paths from ring_in
 set paths [find_timing_paths -path_delay min -from [get_ports {ring_in ring_in[*] ring_in_valid}] \
@@ -96,7 +97,13 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
             }
         }
     }
-    line $channel [$net getName] [worst $pins] [llength $pins]
+    set parent -
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set parent [[[[$iterm getInst] findITerm A] getNet] getName]
+        }
+    }
+    line $channel [$net getName] [worst $pins] [llength $pins] $parent
 }
 close $channel
 puts "eco_hold: wrote $::env(HOLD_OUT)"
