@@ -151,3 +151,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_layers.tcl flo
 	$(ECO_FLOW) do-final do-gds
 
 $(START_DEF): $(START_GDS)
+
+# The ECO layout's LEF pins must equal release 1.1's: write the start's LEF
+# with the same script and compare every PIN block
+ECO_LEF_DIR = $(ECO_DIR)/start-lef
+lef_pins = awk '/^  PIN /{keep=1} keep{print} /^  END /{keep=0}' $(1)
+
+$(ECO_LEF_DIR)/lce.lef: $(START_GDS) scripts/write_views.tcl
+	mkdir -p $(ECO_LEF_DIR)
+	VIEW=lef VIEW_OUTPUT=$@ VIEW_DB=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/6_final.odb VIEW_THREADS=$(PNR_THREADS) \
+		$(PNR_EXE) -exit -no_splash scripts/write_views.tcl || { rm -f $@; exit 1; }
+
+.PHONY: eco-lef-pins
+eco-lef-pins: $(ECO_LEF_DIR)/lce.lef view-lef
+	@$(call lef_pins,$(ECO_LEF_DIR)/lce.lef) > $(ECO_LEF_DIR)/start_pins.txt
+	@$(call lef_pins,$(VIEWS_DIR)/lce.lef) > $(ECO_LEF_DIR)/eco_pins.txt
+	@$(call lef_pins,tests/cases/views_bad.lef) > $(ECO_LEF_DIR)/bad_pins.txt
+	@test -s $(ECO_LEF_DIR)/start_pins.txt || { echo "eco-lef-pins: no PIN block in the start's LEF"; exit 1; }
+	@if cmp -s $(ECO_LEF_DIR)/start_pins.txt $(ECO_LEF_DIR)/bad_pins.txt; then \
+		echo "eco-lef-pins: the comparison found no difference from a LEF with other pins"; exit 1; fi
+	@cmp $(ECO_LEF_DIR)/start_pins.txt $(ECO_LEF_DIR)/eco_pins.txt || \
+		{ echo "eco-lef-pins: the ECO layout's LEF pins differ from release 1.1's"; exit 1; }
+	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_LEF_DIR)/eco_pins.txt) pins equal release 1.1's, and the comparison tells a LEF with other pins apart"
