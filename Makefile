@@ -189,7 +189,7 @@ clean-flow:
 # which the flow rebuilds first. The views and the IR reports follow each
 # grade's run; the other checks judge the layout, the netlist or the chains,
 # which are the same at both grades
-SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check reset-check scan-shift check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir \
+SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails reset-check scan-shift check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir \
 	register-equivalence register-equivalence-fails
 SIGNOFF_ARGS ?=
 RELEASE_ARGS = SCAN_ODB=$(RELEASE_RESULTS)/6_final.odb SCAN_NETLIST=$(RELEASE_RESULTS)/6_final.v \

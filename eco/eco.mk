@@ -173,3 +173,37 @@ eco-lef-pins: $(ECO_LEF_DIR)/lce.lef view-lef
 	@cmp $(ECO_LEF_DIR)/start_pins.txt $(ECO_LEF_DIR)/eco_pins.txt || \
 		{ echo "eco-lef-pins: the ECO layout's LEF pins differ from release 1.1's"; exit 1; }
 	@echo "eco-lef-pins: $$(grep -c '^  PIN ' $(ECO_LEF_DIR)/eco_pins.txt) pins equal release 1.1's, and the comparison tells a LEF with other pins apart"
+
+# The snapshot assertion must fail on a copy of the released RTL without the
+# restart wait after mrst
+ECO_SNAPSHOT_DIR = $(ECO_DIR)/snapshot-fails
+
+.PHONY: eco-snapshot-fails
+eco-snapshot-fails: $(RELEASE_DESIGN)
+	@rm -rf $(ECO_SNAPSHOT_DIR)
+	@mkdir -p $(ECO_SNAPSHOT_DIR)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/models $(ECO_SNAPSHOT_DIR)/
+	sed -i 's/^  assign copy_idle = restart_done && !req && !ack_sync;$$/  assign copy_idle = !req \&\& !ack_sync;/' \
+		$(ECO_SNAPSHOT_DIR)/rtl/lce_regs.sv
+	@grep -q '^  assign copy_idle = !req && !ack_sync;$$' $(ECO_SNAPSHOT_DIR)/rtl/lce_regs.sv || \
+		{ echo "eco-snapshot-fails: the restart wait was not found in lce_regs.sv"; exit 1; }
+	@printf '%s\n' \
+		'module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);' \
+		'  logic enable_latch;' \
+		'  always_latch if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' \
+		'endmodule' > $(ECO_SNAPSHOT_DIR)/clock_gate_cell.sv
+	@echo "eco-snapshot-fails: building the bench on the copy without the restart wait"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j 4 \
+		--Mdir $(ECO_SNAPSHOT_DIR)/obj --top-module lce_tb -o bench -I$(ECO_SNAPSHOT_DIR)/rtl -I$(ECO_SNAPSHOT_DIR)/tb \
+		$(ECO_SNAPSHOT_DIR)/clock_gate_cell.sv \
+		$(patsubst $(ECO_SRC)/%,$(ECO_SNAPSHOT_DIR)/%,$(shell jq -r '.files[]' $(RELEASE_DESIGN) 2>/dev/null)) \
+		$(ECO_SNAPSHOT_DIR)/tb/lce_model_pkg.sv $(ECO_SNAPSHOT_DIR)/tb/lce_tb.sv $(ECO_SNAPSHOT_DIR)/models/fakeregfile_128x64.v \
+		> $(ECO_SNAPSHOT_DIR)/build.log 2>&1 || { tail -20 $(ECO_SNAPSHOT_DIR)/build.log; echo "eco-snapshot-fails: build failed"; exit 1; }
+	@$(ECO_SNAPSHOT_DIR)/obj/bench +test=mreset +period_ns=$$(jq -r '.clocks[0].period_ns' $(RELEASE_DESIGN)) \
+		> $(ECO_SNAPSHOT_DIR)/mreset.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(ECO_SNAPSHOT_DIR)/mreset.log || ! grep -q 'lce_regs.sv.*Assertion failed' $(ECO_SNAPSHOT_DIR)/mreset.log; then \
+		echo "eco-snapshot-fails: the mreset run did not fail on the snapshot assertion, see $(ECO_SNAPSHOT_DIR)/mreset.log"; exit 1; fi
+	@echo "eco-snapshot-fails: $$(grep -m1 'Assertion failed' $(ECO_SNAPSHOT_DIR)/mreset.log)"
+	@echo "eco-snapshot-fails: the mreset run fails on the snapshot assertion without the restart wait, as it must"
