@@ -160,3 +160,69 @@ below before layout work. The covering runs are named in the runs folder.
 
 No architecture change was made for the grade, so none was reviewed: the parser's position loop and the rebuild
 chain closed at 1.111 ns with SLVT and sizing alone.
+
+Line counters by functional ECO
+-------------------------------
+
+The plan's section on the line counters and their ECO was reviewed once, against the requirements, the plan and the
+release 1.1 sources and records, working through ordinary operation, resets, mode changes and the budgets. The plan was
+fixed as below. Bench tests are named by the label that the bench prints as each starts, and the run that holds them.
+
+.. list-table:: Line counter findings
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ``rclk`` tree has about 71 sinks. 32 new flip-flops on its existing leaves add about 17 fF of clock pin load,
+       and a BUFx4 leaf at FF slows by about 0.7 ps per fF, so the leaf that clocks the ring's input registers arrives
+       about 12 ps later and the +8.1 ps FF hold on ``ring_in[0]`` goes to about -3.5 ps. The shift-mode path from
+       ``u_regs.req`` into its synchronizer, repaired only to the flow's 10 ps, loses the same.
+     - high
+     - The new ``rclk`` flip-flops get a leaf buffer of their own, sized to arrive with its siblings, and the new
+       ``mclk`` flip-flops three new leaves; all four are named under ``except``. The ECO runs the release flow's
+       shift-mode hold repair of the crossings.
+     - FF hold on ``ring_in``, on ``req`` into its synchronizer and on every touched leaf, before and after, in both
+       sign-offs (``r19-release-1.2``)
+   * - E2
+     - The chain check fails when chains differ by more than one flip-flop. The 32 ``rclk`` flip-flops can only join
+       chain 7 after its lockup latch, so with the 77 new ``mclk`` ones spread over chains 0 to 6, chain 7 ends 22 to
+       23 flip-flops longer.
+     - high
+     - Chain 7 hands flip-flops from its ``mclk`` end to chains 0 to 6, so that every chain grows alike. Only scan
+       connections change, and the lockup latch stays at the clock boundary.
+     - the floorplan check's chain lengths on the ECO layout and the scan shift simulation of its netlist
+       (``r19-release-1.2``)
+   * - E3
+     - The plan said that a read returns both counters from one ``mclk`` edge, but each register is a separate ring
+       frame. With the loop capturing every 6 ``rclk`` cycles, two back-to-back reads straddle a capture in 2 of 6
+       phases, so the two counters come from copies 48 ns apart.
+     - medium
+     - The claim is dropped. Each register's value comes from one copy, and two reads may come from different copies.
+     - the interface's register section; ``counts_traffic`` in run ``backpressure``
+   * - E4
+     - ``mrst_n`` may be four ``mclk`` cycles long, under one ``rclk`` period. If it falls while the request is high,
+       ``rclk`` still sees the request and captures while the snapshot reloads at the first ``mclk`` edge after the
+       reset, so the holding registers take a mix of old and new bits that the counter never held. Release 1.1's BIST
+       status has the same exposure. After ``rrst_n`` is held low for 10 us, the first capture returns a snapshot from
+       before the reset.
+     - medium
+     - After its reset the ``mclk`` side keeps the request low and the snapshot unchanged for 40 cycles, until ``rclk``
+       must have seen the request low and the acknowledge has fallen. An assertion checks that no snapshot bit changes
+       while ``rclk`` can capture, and the crossing's reason says so. The specification states which stale copy a read
+       returns after each reset and from when the lag bound holds.
+     - ``counts_mreset`` in run ``mreset`` and ``counts_rreset`` in run ``rreset`` (each reset alone in mid-traffic and
+       in mid-copy, and a read in the first ``rclk`` cycle after the reset ends), with the assertion in every run
+   * - E5
+     - The ECO's start is accepted by the SHA-256 of release 1.1's final DEF, but no committed file holds that value,
+       so a rebuild with another thread count or tool version would pass the record check's 2% window, and the frozen
+       check would hold the ECO to a layout that was never released.
+     - medium
+     - The digests of release 1.1's final DEF and GDS are in the ECO's run record, and the start stage stops when the
+       rebuilt files differ.
+     - the start stage, and ``make eco-start-fails``, which sees it reject a DEF with one line added
+       (``r19-release-1.2``)

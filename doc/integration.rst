@@ -6,7 +6,9 @@ the north and south edges, its supply lands on the M9 straps under eight flip-ch
 timing at each corner in the functional and the scan shift mode. What the lane does at each port is specified in
 "Cattolica-LCE interface". These notes give what you need to place the block in a chip, connect it and test it.
 
-You build the views from a checkout with ``make views``, which first builds the layout if it is out of date.
+You build the views from a checkout with ``make views``, which first builds the layout if it is out of date. From
+release 1.2 the layout is a functional ECO on release 1.1's routed database: the block's outline, pins, grid, macro
+placement and clock tree are release 1.1's, and its LEF pins are the same.
 
 Speed grades
 ------------
@@ -228,13 +230,16 @@ more cycle.
    ==========  ========  ============================================================  ====================
    Reset       Clock     Resets                                                        Low for at least
    ==========  ========  ============================================================  ====================
-   ``mrst_n``  ``mclk``  the four streams, the tracker, BIST and the ``mclk`` copy of    4 ``mclk`` cycles
-                         the registers
-   ``rrst_n``  ``rclk``  the ring node and the registers                               3 ``rclk`` cycles
+   ``mrst_n``  ``mclk``  the four streams, the tracker, BIST, the line counters and      4 ``mclk`` cycles
+                         the ``mclk`` copy of the registers
+   ``rrst_n``  ``rclk``  the ring node, the registers and their copy of the BIST         3 ``rclk`` cycles
+                         status and the line counts
    ==========  ========  ============================================================  ====================
 
 The minimum low times are the shortest pulses that the bench applies. The synchronizer and the synchronous reset
-need three edges in all. The contents of the macros are not reset.
+need three edges in all. An ``rrst_n`` pulse of one or two ``rclk`` cycles is not allowed: at some phases of the copy
+loop it leaves two requests in flight, and the loop then copies every 2 ``rclk`` cycles, with the snapshot reloading
+while ``rclk`` can capture, until the next reset. The contents of the macros are not reset.
 
 At power-up, hold both resets low with both clocks running, and release them in either order. The ``mclk`` side keeps
 ``hw_ready`` and ``mr_ready`` low until its first copy of the registers arrives. That copy comes through the
@@ -246,8 +251,15 @@ Reset of ``mclk`` alone
 A pulse on ``mrst_n`` empties both directions. Every line in the lane is lost, and a partial line on any of the four
 streams is aborted. You must give the neighbours' stream logic on ``hw_``, ``hr_``, ``mr_`` and ``mw_`` the same
 reset, and it must then drop its partial line and start again at beat 0. Otherwise the lane takes the rest of a host
-or memory line as a new line, and all later lines are shifted. The ring's registers keep their values, and the
-readies rise again once the ``mclk`` side has fetched a fresh copy of them.
+or memory line as a new line, and all later lines are shifted. The ring's registers keep their values. The ``mclk``
+side waits until the ring side can no longer answer a request from before the reset, then fetches a fresh copy of
+them and raises the readies again.
+
+RAW_LINES and POISONED_LINES count from 0 after the reset, but ring reads of them and of the BIST status return
+values from before the reset until the first new copy reaches ``rclk``, a few ``rclk`` cycles after the release. The
+new copy has counts of 0 and the BIST status of an idle lane. If you take differences of the counts, take your new
+base from a read made after that copy has arrived. "Cattolica-LCE interface", section "Resets", gives the bounds in
+cycles.
 
 Reset of ``rclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +269,10 @@ A pulse on ``rrst_n`` returns CTRL and BIST to their reset values while traffic 
 finishes. Ring words are lost while ``rrst_n`` is low and for one or two ``rclk`` cycles after the release. A frame
 cut by the assertion leaves the node as its header alone. The ring controller must repeat any access whose header
 comes back without its data word. "Cattolica-LCE interface", section "Resets", gives the exact edges.
+
+The line counters are not reset and go on counting. RAW_LINES and POISONED_LINES read 0 for a few ``rclk`` cycles
+after the release, as given in the same section, and then return the counts since the last reset of ``mclk`` again.
+A 0 read in that time is not a count, so take your base for later differences from a read made after it.
 
 Register ring
 -------------
@@ -272,6 +288,14 @@ a hop count of 0, performs the access and sets done. Other nodes count the hop d
 of nodes that the frame passes before it. The ring has no ready, and frames may follow each other without a gap.
 "Cattolica-LCE interface", section "Register ring", gives the header fields, the pairing of words into frames and the
 delay through a node, and section "Registers" gives the registers.
+
+Each lane counts the raw lines that it sends to memory in RAW_LINES (0x02) and the poisoned lines that it returns to
+the host in POISONED_LINES (0x03). For the first node you read them with the headers ``0x0002`` and ``0x0003``, which
+come back as ``0x4002`` and ``0x4003`` with the count in the data word. Both are 16-bit counters that wrap, are not
+cleared by a read and ignore writes. A read returns the count from a copy a few ``rclk`` cycles old. The two registers
+are read in separate frames, so a pair of reads can come from two different copies of the counts. If you take
+differences, read each counter often enough that it can't wrap in between. "Cattolica-LCE interface", section
+"Registers", gives the counting rule, the age of a read and the wrap time.
 
 Memory test
 -----------

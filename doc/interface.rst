@@ -110,14 +110,17 @@ Registers
 
 .. table:: Registers
 
-   ========  ======  ======  ========  =============================================================================
-   Address   Name    Access  Reset     Fields
-   ========  ======  ======  ========  =============================================================================
-   0x00      CTRL    RW      0x0002    [1:0] ``packed_limit``: a line is sent compressed only if it packs into at
-                                       most ``packed_limit + 1`` beats; 3 sends every line raw. Other bits read 0.
-   0x01      BIST    RW      0x0000    Write: bit 0 set requests a March C- run. Read: [0] busy, [1] done, [2] fail,
-                                       [15:8] fail mask. Other bits read 0.
-   ========  ======  ======  ========  =============================================================================
+   ========  ==============  ======  ========  =========================================================================
+   Address   Name            Access  Reset     Fields
+   ========  ==============  ======  ========  =========================================================================
+   0x00      CTRL            RW      0x0002    [1:0] ``packed_limit``: a line is sent compressed only if it packs into
+                                               at most ``packed_limit + 1`` beats; 3 sends every line raw. Other bits
+                                               read 0.
+   0x01      BIST            RW      0x0000    Write: bit 0 set requests a March C- run. Read: [0] busy, [1] done,
+                                               [2] fail, [15:8] fail mask. Other bits read 0.
+   0x02      RAW_LINES       RO      0x0000    [15:0] lines sent raw on ``mw_``, modulo 2\ :sup:`16`
+   0x03      POISONED_LINES  RO      0x0000    [15:0] lines returned poisoned on ``hr_``, modulo 2\ :sup:`16`
+   ========  ==============  ======  ========  =========================================================================
 
 .. table:: BIST fail mask
 
@@ -137,11 +140,29 @@ Registers
 Busy is high from the write that requests a run until the run has finished. Done is high once a run has finished since
 the last reset of either domain, and fail and the fail mask are valid while done is high. While done is low, fail and
 the fail mask read 0, and every read returns busy, done, fail and the mask from one moment. A request made while busy is
-ignored.
+ignored. A read returns the status through the copy described below, so after a reset of ``mclk`` alone it returns the
+status from before the reset for a few cycles (see "Resets").
 
-The ``mclk`` side works from a copy of CTRL that the request/acknowledge loop refreshes every few ``rclk`` cycles. A
-CTRL write made during traffic takes effect for lines that the matcher starts after the new copy reaches ``mclk``. Each
-line is coded with one value of ``packed_limit``, and no line is split between two values.
+RAW_LINES counts the raw lines that the lane sends to memory, and POISONED_LINES the poisoned lines that it returns to
+the host. A line is counted at the transfer of its last beat, with the beats of each stream counted from the last reset
+as given in "Streams": on ``mw_`` when ``mw_beats`` is 3, and on ``hr_`` when ``hr_poison`` is high on that beat. A
+line cut short by a reset is not counted. Each counter wraps from 65,535 to 0. A read does not clear it, and a write to
+either address is acknowledged and ignored. At one line every four cycles a counter wraps after 291 us at 900 MHz, so
+if you take differences modulo 2\ :sup:`16`, read each counter at least that often.
+
+The registers are held on ``rclk``, and a request/acknowledge loop copies them between the two clocks every 6 ``rclk``
+cycles. At the ``mclk`` edge at which it raises the request, the ``mclk`` side takes a snapshot of the BIST status and
+of both counters, and the ``rclk`` side loads the snapshot into its own copy when it answers. A read of BIST, RAW_LINES
+or POISONED_LINES returns this copy as it stands after the edge that samples the frame's data word. A counter read
+therefore returns the count as it stood at one ``mclk`` edge between 8 ``rclk`` cycles and 1 ``rclk`` cycle before the
+edge that samples the read's header. A line is in the count from the second ``mclk`` edge after the edge that takes
+its last beat. Each register is read in a frame of its own, so RAW_LINES and POISONED_LINES read one after the other
+may come from different copies. These bounds allow for a synchronizer that resolves one cycle late. They hold with
+``rclk`` at 125 MHz and ``mclk`` at 800 MHz or 900 MHz, as do the cycle counts in "Resets".
+
+The ``mclk`` side works from a copy of CTRL that the same loop refreshes. A CTRL write made during traffic takes effect
+for lines that the matcher starts after the new copy reaches ``mclk``. Each line is coded with one value of
+``packed_limit``, and no line is split between two values.
 
 Memory BIST
 -----------
@@ -167,10 +188,20 @@ it is in reset.
 ``mrst_n`` alone
    Both directions are emptied. Every line in the lane is lost, and a partial line on any of the four streams is
    aborted. The neighbours' stream logic on ``hw_``, ``hr_``, ``mr_`` and ``mw_`` receives the same reset, discards its
-   partial line and starts again at beat 0. ``hr_valid`` and ``mw_valid`` are low during the reset. The ring's
-   registers keep their values. After the reset the ``mclk`` side fetches a fresh copy of the registers through the
-   request/acknowledge loop and keeps ``hw_ready`` and ``mr_ready`` low until it arrives. A beat offered in the first
-   cycle after the reset is held by its sender and taken once ready rises.
+   partial line and starts again at beat 0. ``hr_valid`` and ``mw_valid`` are low during the reset. A BIST run under
+   way is abandoned, and both line counters return to 0. The ring node goes on working, and the ring's registers keep
+   their values. After the reset the ``mclk`` side waits 40 ``mclk`` cycles before it takes a snapshot or raises its
+   request, because the ``rclk`` side may still answer a request from before the reset and no snapshot bit may change
+   while it can. It then fetches a fresh copy of the registers through the request/acknowledge loop and keeps
+   ``hw_ready`` and ``mr_ready`` low until the copy arrives. A beat offered in the first cycle after the reset is held
+   by its sender and taken once ready rises.
+
+   Until the ``rclk`` side has loaded the first snapshot taken after the reset, reads of BIST, RAW_LINES and
+   POISONED_LINES return a copy from before the reset. It is either the copy held when the reset began or the
+   snapshot of a round that was open then, which the ``rclk`` side can still load after the reset. Each read takes all
+   its bits from one snapshot. The first new copy is loaded within the time given in the table below, and its counts
+   are 0, because no line can finish before the readies rise. The bounds of "Registers" hold again for every read whose
+   data word is sampled at or after the edge that loads it.
 
 ``rrst_n`` alone
    The ring node goes on working until the falling ``rrst_n`` has passed its two-flop synchronizer. A frame whose header
@@ -188,13 +219,22 @@ it is in reset.
    data word is never taken as a header. A header sampled one edge later is answered. When the release falls in the
    first synchronizer flop's setup window, one more cycle can be lost.
 
+   The line counters are on ``mclk``, so they go on counting, but the ``rclk`` side's copy of them is cleared. The
+   first snapshot that the ``rclk`` side loads after the release can be older than the reset, so it is dropped, and
+   RAW_LINES and POISONED_LINES read 0 until the second, within the time given in the table below. For every read
+   whose data word is sampled at or after the edge that loads the second snapshot, they return the counts since the
+   last reset of ``mclk`` within the bounds of "Registers".
+
 .. table:: Cycles after reset
 
-   ============================================================  ==========
-   Event                                                          Cycles
-   ============================================================  ==========
-   ring words lost after ``rrst_n`` is released (``rclk``)        1 or 2
-   ============================================================  ==========
+   ==================================================================  ===============================================
+   Event                                                               Cycles after the release
+   ==================================================================  ===============================================
+   ring words lost after ``rrst_n`` is released (``rclk``)             1 or 2
+   RAW_LINES and POISONED_LINES read 0 after ``rrst_n`` (``rclk``)     at most 10
+   first copy loaded on ``rclk`` after ``mrst_n``                      at most 44 ``mclk`` and 4 ``rclk`` cycles,
+                                                                       under 11 ``rclk`` cycles at either grade
+   ==================================================================  ===============================================
 
 Scan
 ----

@@ -124,6 +124,7 @@ Units
    ``u_ring_node``       register ring node on ``rclk``
    ``u_regs``            registers on ``rclk`` and their request/acknowledge crossing to ``mclk``
    ``u_bist``            March C- over all eight macros, started from the ring
+   ``u_line_count``      raw and poisoned lines at the ``mw_`` and ``hr_`` ports, from release 1.2
    ====================  ===========================================================================  ==============
 
 Each unit is an instance of the module of its name with ``lce_`` in place of ``u_`` (``u_cmp_match`` is an
@@ -208,7 +209,8 @@ by two flops, and every flip-flop uses a synchronous reset, because no ASAP7 sca
 The ring's registers reach ``mclk`` through a four-phase request/acknowledge loop that runs all the time. The ``mclk``
 side raises a request, the ``rclk`` side captures the registers into a holding register and acknowledges, and the
 ``mclk`` side loads its copy from the holding register. The loop starts from "wait for acknowledge low" after either
-reset, so it restarts cleanly.
+reset, so it restarts cleanly. From release 1.2 the ``mclk`` side also waits 40 cycles after its own reset before the
+first round (section "Line counters (release 1.2)").
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``lce_clock_gate``, test enable on ``scan_en``) stop the matcher, the packer,
 the parser, the rebuild stage and BIST when they are idle. The synchronized reset is ORed into every gate's enable,
@@ -239,7 +241,8 @@ because an SLVT flip-flop leaves almost no hold margin at the fast corner.
 
 Every input goes straight to a flip-flop and every output comes straight from one, with only buffers between. The only
 exception is an outbound stream's incoming ready (``hr_ready``, ``mw_ready``), which also drives the hold enable of that
-stream's own output flip-flops, because a beat must be able to leave every cycle.
+stream's own output flip-flops, because a beat must be able to leave every cycle. From release 1.2 the same two readies
+also enable the line counters' beat counts.
 
 The macro has only a typical Liberty view. It is timed with a 10% derate at every corner, so figures that rest on it are
 estimates. Its clock-to-output is 218 ps and its setup and hold are 50 ps. The macros are clocked about 40 ps ahead of
@@ -432,6 +435,168 @@ Test
 Scan is full, in eight chains of equal length, stitched by location after global placement. The ring's registers end
 chain 7 behind a lockup latch. Memory BIST runs March C- over all eight macros at once and is started from the ring.
 
+Line counters (release 1.2)
+---------------------------
+
+Firmware sets ``packed_limit`` and handles poisoned reads, but release 1.1 reports no count of either outcome. Release
+1.2 adds two read-only registers to the ring. They go into the routed layout of release 1.1 by a functional ECO, so the
+placement, pins, outline, grid and clock tree of the signed-off block stay, and only the new logic is placed and routed.
+
+.. table:: Line count registers
+
+   ========  ==============  ======  ==================  ============================================================
+   Address   Name            Access  Reset               Contents
+   ========  ==============  ======  ==================  ============================================================
+   0x02      RAW_LINES       RO      0, by ``mrst_n``    lines whose last beat was taken on ``mw_`` with
+                                                         ``mw_beats = 3``, modulo 2\ :sup:`16`
+   0x03      POISONED_LINES  RO      0, by ``mrst_n``    lines whose last beat was taken on ``hr_`` with ``hr_poison``
+                                                         high, modulo 2\ :sup:`16`
+   ========  ==============  ======  ==================  ============================================================
+
+Counting
+~~~~~~~~
+
+``u_line_count`` counts at the ports, so the bench can check both counters from the ports alone. It keeps a beat count
+of each outbound stream from the last reset, as the far side does, and registers a mark at the transfer of a line's last
+beat. The counter adds the mark one cycle later, so a line is in the count from the second ``mclk`` edge after the edge
+that takes its last beat. The marks are registered so that ``hr_ready`` and ``mw_ready`` reach only the beat counts and
+the marks, through one or two gates. Both counters wrap. At one line every four cycles at 900 MHz, RAW_LINES wraps
+after 65,536 x 4 x 1.111 ns = 291 us, which is how often firmware must read a counter to take differences.
+
+Copy to the ring clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+The counts reach ``rclk`` through the request/acknowledge loop, as the BIST status does. The ``mclk`` snapshot
+registers (``snapshot_raw_lines``, ``snapshot_poisoned_lines``) load at the edge at which the request rises and hold
+until the next round, so the qualified crossing of the existing ``snapshot_*`` registers covers them. The ``rclk``
+holding registers (``status_raw_lines``, ``status_poisoned_lines``) load at capture, and a ring read returns them. Each
+register is a frame of its own, so two reads can return counts from different copies.
+
+With ``mclk`` at either grade, the ``mclk`` side answers each change of the acknowledge within 4 ``mclk`` cycles (5 ns
+at 800 MHz), a late resolution of the acknowledge's synchronizer included. The request therefore changes about 3 ns or
+more before the next ``rclk`` edge, its synchronizer never resolves late inside the loop, and a round takes 6 ``rclk``
+cycles:
+
+.. table:: One round of the copy loop
+
+   ==========  ==========================================================================================
+   rclk edge   Event
+   ==========  ==========================================================================================
+   C           capture: the holding registers load the snapshot, and the acknowledge rises
+   C+1         the request, dropped 2 to 4 ``mclk`` cycles after C, reaches the synchronizer's first flop
+   C+3         the acknowledge falls
+   C+4         the request, raised with a new snapshot 2 to 4 ``mclk`` cycles after C+3, reaches the first flop
+   C+6         next capture
+   ==========  ==========================================================================================
+
+A read whose data word is sampled at edges C to C+5 returns the snapshot taken between 3 ``rclk`` cycles less 4 ``mclk``
+cycles and 3 ``rclk`` cycles less 2 ``mclk`` cycles before C. Its header was sampled one edge earlier, so the count is
+from an ``mclk`` edge between 2 ``rclk`` cycles less 4 ``mclk`` cycles and 7 ``rclk`` cycles less 2 ``mclk`` cycles
+before the header's edge (11 ns to 53.5 ns at 800 MHz). The first round after a reset of ``mclk`` starts at any phase of
+``rclk``, so there the request's synchronizer can resolve late and a count can be up to 8 ``rclk`` cycles older than the
+header. "Cattolica-LCE interface" therefore gives a read's count as taken between 8 ``rclk`` cycles and 1 ``rclk`` cycle
+before the header's edge.
+
+Resets and the copy loop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mrst_n`` may be as short as four ``mclk`` cycles, less than one ``rclk`` period, so the ``rclk`` side can still see
+the request of a round from before the reset and capture after the reset has ended. In release 1.1 the snapshot reloaded
+at the first ``mclk`` edge after such a reset, and a capture could take bits of two snapshots. The BIST status had the
+same exposure. From release 1.2 the ``mclk`` side waits 40 cycles after its reset (``RESTART_WAIT``) before it loads a
+snapshot or raises the request, so no snapshot bit changes while the ``rclk`` side can capture. The testbench checks
+that by assertion, and the crossing's entry gives it as its reason.
+
+The wait is sized as follows. The reset drops the request at its first edge. The request's synchronizer samples it low
+at the first or, resolving late, the second ``rclk`` edge after that, the last capture can come one edge later, and the
+acknowledge falls at the next, at most 4 ``rclk`` cycles (32 ns) after the request fell. The wait counts from the end of
+the synchronized reset, at least 3 cycles after the request fell, so the first snapshot comes at least 43 ``mclk``
+cycles after the request fell, 47.8 ns at 900 MHz against the 32 ns needed. The loop still waits for the acknowledge's
+synchronizer as before.
+
+After ``mrst_n`` alone, the counters are 0 at once, but reads return a copy from before the reset until the first new
+capture. The lane leaves reset after the second ``mclk`` edge after ``mrst_n`` rises, or the third if the reset
+synchronizer resolves late. The wait takes the next 40 edges, and the snapshot is loaded at the edge after them, at most
+44 ``mclk`` cycles after the release. The capture follows at most 4 ``rclk`` cycles later. That is 87 ns at 800 MHz and
+81 ns at 900 MHz, under 11 ``rclk`` cycles. The new copy holds counts of 0, because the readies stay low until it has
+reached ``mclk``.
+
+After ``rrst_n`` alone, the counters go on counting and the holding registers are cleared. The first capture after the
+release is dropped, as the BIST status's already was, because a long reset leaves a snapshot from before it. The reset
+clears the acknowledge, the ``mclk`` side raises the request within 4 ``mclk`` cycles, and the request's synchronizer
+shows it from the second ``rclk`` edge after that. The first capture therefore comes at the first edge out of reset,
+or at the third edge after the acknowledge was cleared if that is later. With ``rrst_n`` low for at least 3 ``rclk``
+cycles and either reset synchronizer resolving late, both are at most 4 ``rclk`` cycles after the release. The second
+capture follows 6 cycles later, so RAW_LINES and POISONED_LINES read 0 for at most 10 ``rclk`` cycles.
+
+The bench resets each domain alone in mid-traffic and in mid-copy, and reads a counter in the first ``rclk`` cycle after
+each reset ends.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The RTL adds 77 flip-flops on ``mclk`` (38 in ``u_line_count``, 32 snapshot registers and 7 for the restart wait) and 32
+on ``rclk``, all scan flip-flops. The ``rclk`` tree has only 71 sinks, and its thinnest FF hold margin is +8.1 ps on
+``ring_in[0]`` (run ``r18-release-1.1``). 32 more sinks on its existing leaves would add about 17 fF of clock pin load,
+and a BUFx4 leaf at FF slows by about 0.7 ps per fF, so the leaf that clocks the ring's input registers would arrive
+about 12 ps later and that margin would be lost. The new ``rclk`` flip-flops therefore get a leaf buffer of their own,
+matched to the existing arrival, and the new ``mclk`` flip-flops go on new or lightly loaded leaves. The new clock cells
+are named under ``except`` with this reason. The ECO also runs the release flow's hold repair of the crossings in shift
+mode, because the path from ``u_regs.req`` into its synchronizer was repaired only to the flow's 10 ps, and any later
+``rclk`` arrival comes off it. The run record gives FF hold on ``ring_in``, on that path and on every leaf that the ECO
+touches, before and after.
+
+The chains must stay within one flip-flop of each other, which the project's chain check requires. The ``rclk``
+flip-flops can only join chain 7's ``rclk`` segment after its lockup latch. Release 1.1 has 9,841 scan flip-flops, 1,231
+in chain 0 and 1,230 in each of the others, so with the 109 new ones every chain ends with 1,243 or 1,244. Chain 7
+takes the 32 ``rclk`` flip-flops and gives 18 or 19 from its ``mclk`` end to chains 0 to 6, which share them with the
+77 new ``mclk`` flip-flops. Only scan connections change, and the lockup latch stays at the boundary between the two
+clocks.
+
+ECO flow
+~~~~~~~~
+
+The ECO is a scripted flow in five stages:
+
+#. Start. The flow rebuilds release 1.1's routed database (commit ``72ab8a4``, run ``r18-release-1.1``) from the
+   repository's own RTL, constraints and layout scripts, which stay at release 1.1, since no netlist, database or GDS
+   is committed. The ECO's run record holds the SHA-256 of release 1.1's final DEF and GDS, and the stage stops if the
+   rebuilt files differ, because the record check's 2% window would pass a rebuild with another thread count or tool
+   version. The GDS stores the time at which it was written, so its digest is taken with those dates set to zero.
+#. Patch. The RTL and bench changes of this release are a patch (``eco/line_counters.patch``) that the build applies
+   to a copy of the sources. The patched RTL is synthesized with the release's own synthesis script and compared with
+   release 1.1's synthesized netlist register by register. The fan-in cones of new and changed registers and outputs
+   are copied into the database by query. Registers keep their names, and cells that nothing reads any more are
+   removed. The new logic reads an input port through a buffer of its own beside the port's buffer, so that a port's
+   own paths gain one pin of load.
+#. Placement. Every start cell is locked. New cells go into free sites near their fan-in and fan-out, and legalization
+   moves no start cell. The new ``rclk`` flip-flops are placed among their unit's own ``rclk`` flip-flops, where the
+   ring clock's tree is. Each new leaf buffer copies the master of the nearest existing leaf and is then sized to
+   arrive with the leaves that share its parent net. The chains are stitched again as given above.
+#. Routing. Global and detailed routing of the new and changed nets, incrementally. Other wires move only where the
+   router must, and the run record counts them.
+#. Repair and finish. Setup and hold at both grades, by sizing and buffering of the new cells first, with the release
+   flow's hold repair of the crossings in shift mode, and then anywhere for what the new cells alone can't mend, hold
+   only where it fails. Then fill, the flow's own final stage and GDS, and every hand-off view.
+
+Both sign-off configurations gain a ``[frozen]`` table:
+
+.. table:: Frozen table of the ECO
+
+   ==========  ==================================================================================================
+   Key         Setting
+   ==========  ==================================================================================================
+   ``start``   release 1.1's final DEF, rebuilt in the start stage
+   ``keep``    ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``
+   ``except``  only the added flip-flops, the added clock cells and the removed cells, each with its reason
+   ==========  ==================================================================================================
+
+The equivalence check compares the ECO's netlist with the resynthesized RTL, and the rtl check compares it with the new
+RTL. ``cells_moved`` must be 0, and ``cells_added``, ``cells_removed``, ``cells_resized`` and ``nets_rerouted`` go in
+the run record. The limits, the outline, the grid and both grades' targets do not change, and the same layout must
+pass both sign-offs. The testbench gains the counters' tests and is not locked for this release, because the function
+changes, but every existing test stays and passes.
+
 Changes after freeze
 --------------------
 
@@ -460,3 +625,16 @@ Changes after freeze
        0 when ``fetch_beat`` is 3 (a raw line's last beat lands in slot 0) and ``fetch_beat`` otherwise, so it takes only
        0, 1 and 2. The write now has a defined result for every index, and the function is unchanged. The change went
        in with the parser's timing work for the DDR5-7200 grade, which needed no other RTL change.
+   * - 1.2
+     - Line counters (new), registers
+     - ``lce_line_count`` counts raw lines on ``mw_`` and poisoned lines on ``hr_`` at the ports. ``lce_regs`` copies
+       both counts to ``rclk`` with the BIST status and answers reads of RAW_LINES (0x02) and POISONED_LINES (0x03).
+     - Firmware requires counts of the raw and the poisoned lines of each lane, and release 1.1 gives neither. The
+       change goes into release 1.1's layout by a functional ECO (section "Line counters (release 1.2)").
+   * - 1.2
+     - Registers
+     - After a reset of ``mclk`` the copy loop waits 40 ``mclk`` cycles (``RESTART_WAIT``) before it loads a snapshot
+       or raises the request.
+     - Finding E4 of "Cattolica-LCE design review". A reset of ``mclk`` shorter than one ``rclk`` period let the
+       ``rclk`` side capture while the snapshot reloaded, so a read could return bits of two snapshots. The wait also
+       closes the same exposure of the BIST status in release 1.1.
