@@ -207,3 +207,48 @@ eco-snapshot-fails: $(RELEASE_DESIGN)
 		echo "eco-snapshot-fails: the mreset run did not fail on the snapshot assertion, see $(ECO_SNAPSHOT_DIR)/mreset.log"; exit 1; fi
 	@echo "eco-snapshot-fails: $$(grep -m1 'Assertion failed' $(ECO_SNAPSHOT_DIR)/mreset.log)"
 	@echo "eco-snapshot-fails: the mreset run fails on the snapshot assertion without the restart wait, as it must"
+
+# Proof that control mutant 111 of the mutation check, bit 1 of
+# u_regs.restart_count inverted at the register's output, changes no
+# output: the count then runs through each group of four in another order
+# but reaches 39 at the same edge. The registers as written are compared
+# with the mutant over any inputs on both clocks, and with a copy whose
+# wait ends one cycle early, which must fail
+ECO_MUTANT_DIR = $(ECO_DIR)/mutant-proof
+restart_mutant = sed -e 's/^module lce_regs (/module lce_regs_mutant (/' \
+	-e "s/^      restart_count <= restart_count + 6'd1;/      restart_count <= (restart_count ^ 6'd2) + 6'd1;/" \
+	-e "s/^      restart_done <= restart_count == 6'(RESTART_WAIT - 1);/      restart_done <= (restart_count ^ 6'd2) == 6'(RESTART_WAIT - 1);/" \
+	$(ECO_SRC)/rtl/lce_regs.sv
+restart_early = sed -e 's/^module lce_regs (/module lce_regs_mutant (/' \
+	-e "s/^      restart_done <= restart_count == 6'(RESTART_WAIT - 1);/      restart_done <= restart_count == 6'(RESTART_WAIT - 2);/" \
+	$(ECO_SRC)/rtl/lce_regs.sv
+
+.PHONY: eco-mutant-proof
+eco-mutant-proof: $(ECO_SRC)/.patched
+	@command -v sby >/dev/null || { echo "eco-mutant-proof: sby not found"; exit 1; }
+	@rm -rf $(ECO_MUTANT_DIR)
+	@for case in mutant:PASS early:FAIL; do \
+		name=$${case%%:*}; expected=$${case#*:}; folder=$(ECO_MUTANT_DIR)/$$name; \
+		mkdir -p $$folder/formal; \
+		cp $(ECO_SRC)/rtl/lce_sync.sv $(ECO_SRC)/rtl/lce_regs.sv $$folder/; \
+		cp tests/formal/restart_miter.sv $$folder/formal/; \
+		cp tests/formal/restart_wait.sby $$folder/; \
+		if [ $$name = mutant ]; then $(restart_mutant) > $$folder/lce_regs_mutant.sv; \
+		else $(restart_early) > $$folder/lce_regs_mutant.sv; fi; \
+		test "$$(diff $$folder/lce_regs.sv $$folder/lce_regs_mutant.sv | grep -c '^>')" -ge 2 || \
+			{ echo "eco-mutant-proof: the $$name copy was not written"; exit 1; }; \
+	done
+	@failed=0; \
+	for case in mutant:PASS early:FAIL; do \
+		name=$${case%%:*}; expected=$${case#*:}; folder=$(ECO_MUTANT_DIR)/$$name; \
+		echo "eco-mutant-proof: registers against the $$name copy, expecting $$expected"; \
+		(cd $$folder && sby -f restart_wait.sby > restart_wait.log 2>&1); \
+		if grep -q "DONE ($$expected, rc=" $$folder/restart_wait.log; then \
+			echo "eco-mutant-proof: the $$name copy ended $$expected, as it should"; \
+		else \
+			echo "eco-mutant-proof: the $$name copy did not end $$expected, see $$folder/restart_wait.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "eco-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
