@@ -362,7 +362,7 @@ index bc3949e..a3638b3 100644
 +
  endpackage
 diff --git a/tb/lce_tb.sv b/tb/lce_tb.sv
-index 9df8060..708142f 100644
+index 9df8060..8d3dbe2 100644
 --- a/tb/lce_tb.sv
 +++ b/tb/lce_tb.sv
 @@ -8,6 +8,8 @@ module lce_tb;
@@ -1219,7 +1219,7 @@ index 9df8060..708142f 100644
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-@@ -2107,18 +2839,42 @@ module lce_tb;
+@@ -2107,18 +2839,45 @@ module lce_tb;
      power_up();
  
      case (test_name)
@@ -1227,6 +1227,9 @@ index 9df8060..708142f 100644
 -      "raw": run_raw();
 +      "workload": begin
 +        run_workload();
++
++        // Power is taken over the sustained workload alone, as before the counters' test joined this run
++        $display("FIGURE workload_end_ns %0.3f", $realtime);
 +        run_counts_peak();
 +      end
 +      "raw": begin
@@ -1269,7 +1272,7 @@ index 9df8060..708142f 100644
        default: fail({"unknown test ", test_name});
      endcase
  
-@@ -2127,6 +2883,11 @@ module lce_tb;
+@@ -2127,6 +2886,11 @@ module lce_tb;
      if (mw_expected.size() != 0 || hr_expected.size() != 0) begin
        fail("lines still expected at the end");
      end
