@@ -19,10 +19,15 @@ foreach net [$block getNets] {
         }
     }
 }
-# Draw cells alone, without the signal wires of a routed layout
+# Draw cells alone, without the signal wires and filler cells of a routed layout
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        odb::dbInst_destroy $inst
     }
 }
 save_image -width 900 $::env(PICTURE_PNG)
