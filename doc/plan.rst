@@ -597,6 +597,10 @@ the run record. The limits, the outline, the grid and both grades' targets do no
 pass both sign-offs. The testbench gains the counters' tests and is not locked for this release, because the function
 changes, but every existing test stays and passes.
 
+The ECO (run ``r19-release-1.2``) added 600 cells and removed 68, and moved and resized none. Setup WNS at SS went from
++38.5 to +34.3 ps at 900 MHz and from +177.5 to +173.3 ps at 800 MHz, and FF hold from +8.1 to +7.9 ps on
+``ring_in[0]``. Both sign-offs are open only on the rtl check's tool row, as in release 1.1.
+
 Changes after freeze
 --------------------
 

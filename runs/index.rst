@@ -226,3 +226,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +8.1 (FF)
      - 0
      - 0
+   * - ``r19-release-1.2``
+     - ``bb33845``
+     - functional ECO on release 1.1's layout, sign-off at both grades, OPEN (rtl, tool fault), release 1.2 from a
+       fresh clone
+     - 54,366 (placed)
+     - 8,050
+     - 55.1%
+     - +34.3 (900 MHz), +173.3 (800 MHz)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0

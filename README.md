@@ -5,115 +5,133 @@ lines into one to three 128-bit beats on their way to DDR5, stores lines that do
 compressed read lines on their way back to the host, at one line every four cycles in each direction at once. It is
 built in ASAP7 as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros, with a
 power grid fed from flip-chip bumps. One layout serves two speed grades of the controller: mclk at 800 MHz (DDR5-6400)
-and at 900 MHz (DDR5-7200), in the same outline, bumps, pin order and macro placement.
+and at 900 MHz (DDR5-7200), in the same outline, bumps, pin order and macro placement. Release 1.2 adds two read-only
+ring registers that count raw and poisoned lines, put into release 1.1's routed layout by a functional ECO.
 
-![Placed lane, run r18-release-1.1](doc/layout.png)
+![Lane after the ECO, run r19-release-1.2](doc/layout.png)
 
-*Placed design, drawn by `make picture` from the placed DEF of release run `r18-release-1.1` (the same file, byte for
-byte, built in the working tree): the four macro pairs under their buses on the north edge, the eight bump landings as
-groups of M9 straps, and the ring, scan, clock and reset pins on the south edge.*
+*Layout of release 1.2, drawn by `make picture` from the final DEF of release run `r19-release-1.2` (the same file,
+byte for byte, built in the working tree), without fill and signal wires: the four macro pairs under their buses on
+the north edge, the eight bump landings as groups of M9 straps, and the ring, scan, clock and reset pins on the south
+edge.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `72ab8a4`. `make signoff` on a fresh clone of that commit (run `r18-release-1.1`) built the
-layout and every hand-off view from the committed files, and ran the sign-off command on the one GDS twice: with
-`signoff/lce.toml` at 800 MHz and with `signoff/lce_900.toml` at 900 MHz. Both verdicts are **SIGNOFF OPEN**: 27
-checks passed at each grade, and the rtl check is open on the tool row of `signoff/pending` at each grade, so neither
-grade is signed off. Every other check passed at both grades, timing included, so the 900 MHz grade has no miss of its
-own. Every figure below comes from that run and that commit. The project's own checks (four-state reset, scan shift
-through every chain, floorplan, SLVT share, utilization at RTL freeze, the hand-off views of both grades, the IR
-reports of both grades and the register comparison) all passed. The test command passed on the same clone, 14 steps
-in 13.5 minutes.
+Release 1.2 is commit `bb33845`. It adds RAW_LINES (0x02) and POISONED_LINES (0x03), read-only ring registers that
+count the lines sent raw to memory and the lines returned poisoned to the host ("Cattolica-LCE interface", section
+"Registers"). They go into release 1.1's routed layout by a functional ECO: the outline, pins, grid, macro placement,
+placement of every existing cell and the clock tree stay, and only the new logic is placed and routed.
 
-The open row is a fault of the sign-off command, tried again in this release with the same result. Its rtl check pairs
-the netlist's element `[i][k]` of the matcher's two-dimensional register arrays with the RTL's element `[i][N-1-k]`, so
-it reports 360 of the matcher's registers as different. On the matcher alone, the netlist as written fails and a copy
-with the names reversed in each row passes (`make rtl-pairing-case`). `make register-equivalence` stands in: it
-compares the final netlist with the RTL register by register, pairing array elements by their declared indexes, and
-proves all 9,841 register bits and 1,466 outputs and macro inputs equal. The equivalence check proves the final netlist
-equal to the synthesized one, and the bench passes on both netlists at both grades.
+The repository's RTL, bench, constraints and layout scripts are release 1.1's, so `make final` rebuilds release 1.1's
+layout, which is the ECO's start. The RTL and bench of release 1.2 are a patch in `eco/` that the build applies to a
+copy of the sources. The ECO runs in five scripted stages (`make eco-final`): the start is checked against the digests
+of release 1.1's DEF and GDS in the run record, the patch is taken from the two synthesized netlists register by
+register and copied into the database, the new cells are placed with every start cell locked, the changed nets are
+routed, and timing is repaired on the new cells first. Release 1.1 itself stays buildable from its commit: `git
+checkout 72ab8a4` and `make signoff`.
 
-What changed from release 1.0.1 (commit `3a673b5`, run `r14-release-1.0.1`), and why:
+`make signoff` on a fresh clone of that commit (run `r19-release-1.2`) rebuilt release 1.1's layout, applied the ECO,
+and ran the sign-off command on the ECO's GDS twice, with `signoff/lce.toml` at 800 MHz and with `signoff/lce_900.toml`
+at 900 MHz, each with a `[frozen]` table against the rebuilt release 1.1 DEF. Both verdicts are **SIGNOFF OPEN**: 28
+checks passed at each grade, the frozen check among them, and the rtl check is open on the tool row of `signoff/pending`
+at each grade, so neither grade is signed off. Every other check passed at both grades, timing included. Every figure
+below comes from that run and that commit. The project's own checks all passed in the same run: the start check failing
+on a changed DEF, the patch proved against the new netlist and failing on a swapped pin, the snapshot assertion failing
+without the restart wait, the four-state reset check, the scan shift through all eight chains, the floorplan and chain
+check on the ECO layout, the SLVT share (5.9%), the utilization at freeze (48.15%), all 26 views with their checks, the
+LEF pins against release 1.1's (650 of 650 equal), the IR reports and bump currents of both grades, and the register
+comparison (9,950 of 9,950 register bits) with its failing case. The test command passed on the same clone afterwards,
+14 steps in 19.4 minutes.
 
-- The mclk period is a value of each sign-off configuration. The functional constraints read it and derive every bound
-  of one mclk period from it (crossings, scan and reset ports), and the 900 MHz design description carries the faster
-  clock, so the bench's workload, power and IR run at each grade's clock. The port budgets outside are the same at
-  both grades, as the 900 MHz limits give.
-- Synthesis and layout close the design at 1.111 ns. At 900 MHz the release 1.0.1 layout missed by 53.8 ps on 165
-  endpoints of the parser's position loop and the rebuild chain (run `r15-900-baseline`). SLVT on those loops'
-  combinational cells and repair's sizing closed them, with no RTL change for timing (runs `r16-900-first` and
-  `r17-900-rvt-flops`). Flip-flops stay RVT: the flow now bars SLVT sequential cells, which timing repair had put on
-  257 flip-flops in the first attempt.
-- The parser sets each window slot's valid bit by its own compare. The old write left index 3 of a three-bit vector to
-  each reader of the RTL; the index can't reach 3, and the function is unchanged.
-- The hand-off views gain 900 MHz functional Liberty models and constraint views, and IR reports at 900 MHz. OpenROAD
-  now writes the constraint views from the final DEF, which gives sign-off's reference pins, so all twelve views agree
-  with sign-off within 0.001 ps (0.11 ps in release 1.0.1).
+The open row is the same fault of the sign-off command as in release 1.1, tried again on the new netlist with the same
+result: its rtl check pairs the netlist's element `[i][k]` of the matcher's two-dimensional register arrays with the
+RTL's element `[i][N-1-k]`, so it reports 360 of the matcher's registers as different. `make rtl-pairing-case` shows
+it on the matcher alone, and `make register-equivalence` stands in: it proves all 9,950 register bits and 1,466
+outputs and macro inputs of the final netlist equal to the RTL of release 1.2. The equivalence check proves the final
+netlist equal to the resynthesized one, and the bench passes on both netlists at both grades.
+
+What changed from release 1.1 (commit `72ab8a4`, run `r18-release-1.1`), and why:
+
+- Two counters in a new unit (`u_line_count`) count at the ports, and their copies reach `rclk` through the existing
+  request/acknowledge loop. A read returns a count held between 8 `rclk` cycles before the read's header and 1 cycle
+  before it, and the two registers may come from different copies.
+- After a reset of `mclk` the loop waits 40 `mclk` cycles before it loads a snapshot or raises its request, so no
+  snapshot bit changes while `rclk` can capture. This closes the same exposure of the BIST status in release 1.1
+  (finding E4 of "Cattolica-LCE design review"). An assertion checks it in every bench run, and `make
+  eco-snapshot-fails` sees it fail on a copy without the wait.
+- The ECO added 600 cells (109 flip-flops, 474 gates of the patch, four clock leaf buffers, two port buffers,
+  four scan enable buffers and 7 cells of timing repair) and removed 68 that nothing read any more. No start
+  cell moved or changed size. The new `rclk` flip-flops hang on a leaf buffer of their own, sized to arrive with its
+  siblings, and the new `mclk` flip-flops on three new leaves, so no existing leaf gained load (finding E1). The chains
+  are 1,243 to 1,244 flip-flops long, chain 7 having handed 19 flip-flops from its `mclk` end to chains 0 to 6 (E2).
+- The bench gains ten named tests in its existing runs, each checking every counter read against the model.
+- Power is taken over the sustained workload alone, which the workload run now marks, because the counters' peak test
+  joined that run.
 
 What the verdicts leave unchecked, sampled or open:
 
 - The rtl check's register item is open at both grades, as above.
-- DRC runs the deck on 40 of the die's 200 windows in each run. 49,119 markers lie in rules that stock blocks break
+- DRC runs the deck on 40 of the die's 200 windows in each run. 49,752 markers lie in rules that stock blocks break
   too, and are not judged.
 - The macros' power and layout are the specification's 3 mW at 800 MHz (3.375 mW at 900 MHz) and their LEF, so power
   and IR drop are estimates, and LVS takes the macros as their LEF pins.
-- One mutant survives, the packer's first-beat flag at `line_beat` 3. `make mutant-proof` shows it harmless by a proof
-  in two parts, and passed again on this release's RTL, but no equivalence check of the whole lane at its ports
-  concluded (run `r12-closure-signoff`).
+- Two mutants survive. The packer's first-beat flag at `line_beat` 3 is shown harmless by `make mutant-proof`, and bit
+  1 of `u_regs.restart_count` inverted at its output by `make eco-mutant-proof`, which proves the registers with that
+  mutant equal to the registers as written over any inputs. Neither can be caught by a test.
+- An `rrst_n` pulse of one or two `rclk` cycles, shorter than the integration notes allow, can leave the copy loop
+  with two requests in flight until the next reset. The bench applies the 3-cycle minimum and longer.
 - The scan shift simulation has no cell delays, so the lockup latch is checked for function only.
-- Hold at FF is +8.1 ps in both modes, on `ring_in[0]` into the ring node's input register: the port budget counts
-  from the rclk register pin nearest the mean arrival, which the tree reaches before the ring's input registers. It is
-  met, but thin.
+- Hold at FF is +7.9 ps in both modes, on `ring_in[0]` into the ring node's input register (+8.1 ps in release
+  1.1). It is met, but thin.
 - Shift-mode timing at a top needs the clock gate change that the integration notes give, and the shift Liberty models
   are written with the kit's clock gate arcs.
 - The two SPEF views are equal, because the kit's extraction rules hold one model. The Liberty models leave out the
   exceptions that name a path, which the integration notes list. Pin access to the abstract from a top level was not
   tried.
-- The RTL reading by Yosys's slang front end (in `make register-equivalence`) still leaves 76 unknown values, 79 in
-  release 1.0.1: 74 from the tracker's bounds checks on reads whose index can't leave its arrays, and 2 from the
-  parser's write of `prefetch_valid[fetch_beat[0]]`, whose one-bit index can't leave its two-bit vector. The
-  `window_valid` write gave the other 3 and gives none now. The comparison takes each as 0, and the RTL was left as it
-  is.
+- The RTL reading by Yosys's slang front end (in `make register-equivalence`) still leaves 76 unknown values, all in
+  release 1.1's tracker and parser, none in the new logic. The comparison takes each as 0.
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Run |
 |---|---|---|---|---|
-| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +177.5 ps at SS, TNS 0 everywhere | WNS +38.5 ps at SS, TNS 0 everywhere | `r18-release-1.1` |
-| Hold, routed | no negative slack in either mode at any corner | +8.1 ps at FF in both modes | +8.1 ps at FF in both modes | `r18-release-1.1` |
-| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r18-release-1.1` |
-| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r18-release-1.1` |
-| Read latency without contention | 12 cycles at most | 10 | 10 | `r18-release-1.1` |
-| Standard cells | about 50,000 (ceiling 100,000) | 48,163 synthesized, 53,834 placed with scan, tree and repair | the same layout | `r18-release-1.1` |
-| SLVT share | 25% of cells at most | 5.9% | the same layout | `r18-release-1.1` |
-| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.15% at freeze, 54.7% routed | the same layout | `r18-release-1.1` |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.64%, VSS 1.38% at 47.3 mW | VDD 1.85%, VSS 1.56% at 53.2 mW | `r18-release-1.1` |
-| Scan | eight chains | eight, 1,230 to 1,231 flip-flops, each shifts in the final netlist | the same layout | `r18-release-1.1` |
-| Signal layers, routing | M1 to M7, no violation | M2 to M7, no overflow, 0 router violations, 0 opens and shorts | the same layout | `r18-release-1.1` |
-| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r18-release-1.1` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 20 of 20 | the same | `r18-release-1.1` |
-| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r18-release-1.1` |
-| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r18-release-1.1` |
-| Equivalence to the RTL | every register proved | rtl check open (tool fault), 9,841 of 9,841 register bits by the stand-in | the same | `r18-release-1.1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, rtl open | SIGNOFF OPEN, 27 checks passed, rtl open | `r18-release-1.1` |
+| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +173.3 ps at SS, TNS 0 everywhere | WNS +34.3 ps at SS, TNS 0 everywhere | `r19-release-1.2` |
+| Hold, routed | no negative slack in either mode at any corner | +7.9 ps at FF in both modes | +7.9 ps at FF in both modes | `r19-release-1.2` |
+| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r19-release-1.2` |
+| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r19-release-1.2` |
+| Read latency without contention | 12 cycles at most | 10 | 10 | `r19-release-1.2` |
+| Standard cells | about 50,000 (ceiling 100,000) | 49,184 synthesized, 54,366 placed with scan, tree, repair and the ECO | the same layout | `r19-release-1.2` |
+| ECO | no start cell moved; only new logic placed and routed | 600 cells added, 68 removed, 0 resized, 0 moved, 908 nets rerouted | the same layout | `r19-release-1.2` |
+| SLVT share | 25% of cells at most | 5.9% | the same layout | `r19-release-1.2` |
+| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.15% at freeze, 55.1% routed | the same layout | `r19-release-1.2` |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.64%, VSS 1.40% at 47.3 mW | VDD 1.85%, VSS 1.57% at 53.2 mW | `r19-release-1.2` |
+| Scan | eight chains | eight, 1,243 to 1,244 flip-flops, each shifts in the final netlist | the same layout | `r19-release-1.2` |
+| Signal layers, routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 opens and shorts | the same layout | `r19-release-1.2` |
+| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r19-release-1.2` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 19 of 20 | the same | `r19-release-1.2` |
+| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r19-release-1.2` |
+| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r19-release-1.2` |
+| Equivalence to the RTL | every register proved | rtl check open (tool fault), 9,950 of 9,950 register bits by the stand-in | the same | `r19-release-1.2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, rtl open | SIGNOFF OPEN, 28 checks passed, rtl open | `r19-release-1.2` |
 
 | Mode | Corner | WNS at 800 MHz (ps) | WNS at 900 MHz (ps) | TNS (ps) | Hold (ps) |
 |---|---|---|---|---|---|
-| functional | SS, 0.63 V, 100 C | +177.5 | +38.5 | 0 | +28.8 |
-| functional | TT | +304.6 | +165.6 | 0 | +14.3 |
-| functional | FF, 0.77 V, 0 C | +372.5 | +233.5 | 0 | +8.1 |
-| scan shift | SS | +4,772.2 | +4,772.2 | 0 | +28.8 |
-| scan shift | TT | +4,839.7 | +4,839.7 | 0 | +14.3 |
-| scan shift | FF | +4,876.6 | +4,876.6 | 0 | +8.1 |
+| functional | SS, 0.63 V, 100 C | +173.3 | +34.3 | 0 | +27.6 |
+| functional | TT | +303.6 | +164.6 | 0 | +13.7 |
+| functional | FF, 0.77 V, 0 C | +370.2 | +231.2 | 0 | +7.9 |
+| scan shift | SS | +4,771.9 | +4,771.9 | 0 | +27.6 |
+| scan shift | TT | +4,839.6 | +4,839.6 | 0 | +13.7 |
+| scan shift | FF | +4,876.6 | +4,876.6 | 0 | +7.9 |
 
 | Layout figure | 800 MHz grade | 900 MHz grade |
 |---|---|---|
-| Cell area | 7,976.4 um2 of standard cells, 2,247.2 um2 of macros | the same |
-| Global route, router violations | 0 edges short of tracks, 0 violations | the same |
-| Power on the workload | 47.29 mW (macros 24.65, clock 4.40, leakage 0.039 at TT) | 53.15 mW (macros 27.73, clock 4.94, leakage 0.039 at TT) |
-| IR drop | VDD 1.64% (11.5 mV), VSS 1.38% | VDD 1.85% (12.9 mV), VSS 1.56% |
-| Bump currents | 13.4 to 22.2 mA a bump, 67.6 mA on each net | 15.1 to 24.9 mA a bump, 75.9 mA on each net |
-| Clock skew | 17.5 ps | 17.5 ps |
+| Cell area | 8,049.9 um2 of standard cells, 2,247.2 um2 of macros | the same |
+| Router violations | 0 | the same |
+| Power on the sustained workload | 47.34 mW (macros 24.65, clock 4.42, leakage 0.039 at TT) | 53.16 mW (macros 27.73, clock 4.96, leakage 0.039 at TT) |
+| IR drop | VDD 1.64% (11.5 mV), VSS 1.40% | VDD 1.85% (12.9 mV), VSS 1.57% |
+| Bump currents | 13.4 to 22.2 mA a bump, 67.6 mA on each net | 15.0 to 24.9 mA a bump, 75.9 mA on each net |
+| Clock skew | 19.8 ps | 19.8 ps |
 
-The record of run `r18-release-1.1` compares every figure with release 1.0.1.
+The record of run `r19-release-1.2` compares every figure with release 1.1, gives the ECO's figures and the FF hold on
+every clock leaf that it touched, before and after.
 
 ## Hand-off views
 
@@ -144,10 +162,12 @@ which tool runs each step. `make picture` needs Debian's
 | Command | Result |
 |---|---|
 | `make ci` | the test command: specification lock, design description, bench, coverage and mutants at both grades, placement, floorplan check, equivalence of the placed netlist, scan shift on the placed netlist, utilization at freeze, early sign-off at both grades, and the failing cases of the project's checks |
-| `make signoff` | layout to GDS, `signoff run signoff/lce.toml` and `signoff run signoff/lce_900.toml` in full on the one GDS, then the project's own checks, the hand-off views of both grades and the register comparison |
+| `make signoff` | release 1.1's layout, the ECO on it to GDS, `signoff run signoff/lce.toml` and `signoff run signoff/lce_900.toml` in full on the one GDS, then the project's own checks, the hand-off views of both grades and the register comparison |
 | `make bench`, `make bench-900` | `signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`, and the same with `signoff/lce_900.toml`, whose design description runs mclk at 1.111 ns |
-| `make synth` | netlist in `build/synth/lce.v` with cells by unit, built for the 900 MHz period, at which layout closes too |
-| `make floorplan`, `make place`, `make cts`, `make route`, `make final` | each stage from the database of the stage before |
+| `make synth`, `make eco-synth` | release 1.1's netlist in `build/synth/lce.v`, and release 1.2's in `build/eco/synth/lce.v`, with cells by unit, built for the 900 MHz period, at which layout closes too |
+| `make floorplan`, `make place`, `make cts`, `make route`, `make final` | each stage of release 1.1's layout, the ECO's start, from the database of the stage before |
+| `make eco-start`, `make eco-patch`, `make eco-patch-db`, `make eco-place`, `make eco-route`, `make eco-repair`, `make eco-final` | the ECO's stages: the start's digests, the patch from the two netlists, and the database after each layout stage, then the flow's final stage and GDS |
+| `make eco-start-fails`, `make eco-patch-check`, `make eco-snapshot-fails`, `make eco-lef-pins` | the start check on a changed DEF, the patch proved against the new netlist and failing on a swapped pin, the snapshot assertion failing without the restart wait, and the LEF pins against release 1.1's |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty of the functional and the scan shift mode at SS and FF, netlist, SPEF, SDC, pin order, scan chains and grid specification; `make signoff` adds the IR reports and bump currents |
 | `make scan-shift` | traces the chains in the final layout and shifts through each in the final netlist |
 | `make cell-mix`, `make freeze-utilization` | SLVT share and utilization of the final layout, and utilization at RTL freeze |
@@ -155,7 +175,7 @@ which tool runs each step. `make picture` needs Debian's
 | `make reset-check` | four-state simulation of three bench runs, with no unknown output after reset |
 | `make early`, `make early-900` | `signoff run --early` on the placed design at each grade |
 | `make picture` | `doc/layout.png` |
-| `make mutant-proof` | the proof that the packer's surviving mutant changes no register, outside CI, with sby |
+| `make mutant-proof`, `make eco-mutant-proof` | the proofs that the packer's and the restart wait's surviving mutants change nothing, outside CI, with sby |
 | `make register-equivalence` | the final netlist compared with the RTL register by register; `make register-equivalence-fails` shows it failing on an inverted D input |
 | `make rtl-pairing-case` | the matcher alone through the rtl check, with its netlist as written and with its arrays' names reversed in each row |
 
