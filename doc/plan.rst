@@ -642,3 +642,14 @@ Changes after freeze
      - Finding E4 of "Cattolica-LCE design review". A reset of ``mclk`` shorter than one ``rclk`` period let the
        ``rclk`` side capture while the snapshot reloaded, so a read could return bits of two snapshots. The wait also
        closes the same exposure of the BIST status in release 1.1.
+   * - 1.2.1
+     - Matcher
+     - The rows of the matcher's two-dimensional arrays are declared descending (``[STORED-1:0]``, ``[3:0]``,
+       ``[CANDIDATES-1:0]``) in place of ascending (``[STORED]``, ``[4]``, ``[CANDIDATES]``). Every access names one
+       element by its index, and whole rows are copied only between rows declared alike, so the function, the
+       register names and the netlist's registers are unchanged.
+     - The rtl check of release 1.2 (run ``r19-release-1.2``) reported 360 of the matcher's registers as different:
+       it pairs the netlist's element ``[i][k]`` of an ascending row with the RTL's ``[i][N-1-k]``. With the rows
+       declared descending the check proves every register at both grades. The change goes into release 1.2's build
+       as a second patch after the line counters' (``eco/descending_rows.patch``), and release 1.2's layout is
+       unchanged.

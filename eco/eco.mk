@@ -11,7 +11,8 @@ $(error eco/eco.mk is included before FLOW_RESULTS is set)
 endif
 
 ECO_DIR = build/eco
-ECO_PATCHES = eco/line_counters.patch
+# The line counters, then the matcher's rows declared descending (release 1.2.1)
+ECO_PATCHES = eco/line_counters.patch eco/descending_rows.patch
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_PATCH_DIR = $(ECO_DIR)/patch
