@@ -9,7 +9,6 @@ include tools/fourstate.mk
 include tools/scan.mk
 include tests/bench.mk
 include tests/mutants.mk
-include tests/rtl_pairing.mk
 
 .DEFAULT_GOAL := ci
 
@@ -189,8 +188,7 @@ clean-flow:
 # which the flow rebuilds first. The views and the IR reports follow each
 # grade's run; the other checks judge the layout, the netlist or the chains,
 # which are the same at both grades
-SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails reset-check scan-shift check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir \
-	register-equivalence register-equivalence-fails
+SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails reset-check scan-shift check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir
 SIGNOFF_ARGS ?=
 RELEASE_ARGS = SCAN_ODB=$(RELEASE_RESULTS)/6_final.odb SCAN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
 	FLOORPLAN_CHECK_DEF=$(RELEASE_RESULTS)/6_final.def
@@ -218,4 +216,3 @@ signoff-scripts:
 	echo "signoff-scripts: $(words $(SIGNOFF_SCRIPTS)) passed, 0 failed"
 
 include scripts/views.mk
-include scripts/register_equivalence.mk

@@ -82,9 +82,21 @@ eco-start-fails: $(START_DEF) $(START_GDS)
 	@echo "eco-start-fails: the start check rejects the changed DEF, as it should"
 
 # Patch: the new and changed registers' cones, from the two netlists
-ECO_COMPARE_ARGS = --design design.json --macro-lib $(MACRO_LIB) --sequential-libs $(REGEQ_SEQUENTIAL_LIBS) \
-	--combinational-libs $(REGEQ_COMBINATIONAL_LIBS) --hold scan_en=0 --ignore-output scan_out \
-	--jobs $(REGEQ_JOBS) --time-limit $(REGEQ_TIME_LIMIT)
+# Liberty functions are the same at every corner, so the slow corner serves
+ECO_COMPARE_JOBS ?= 4
+ECO_COMPARE_TIME_LIMIT ?= 600
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_SEQUENTIAL_LIBS = $(foreach vt,RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_COMBINATIONAL_LIBS = $(foreach vt,RVT SLVT, \
+	$(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# scan_out ends the chains in the netlist and is tied low in the RTL, so it is left out
+ECO_COMPARE_ARGS = --design design.json --macro-lib $(MACRO_LIB) --sequential-libs $(ECO_SEQUENTIAL_LIBS) \
+	--combinational-libs $(ECO_COMBINATIONAL_LIBS) --hold scan_en=0 --ignore-output scan_out \
+	--jobs $(ECO_COMPARE_JOBS) --time-limit $(ECO_COMPARE_TIME_LIMIT)
 
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 

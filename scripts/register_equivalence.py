@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Register comparison of a netlist with the RTL or with another netlist
+# Register comparison of two netlists of the same design, for the ECO's patch
 
 import argparse
 import json
@@ -47,16 +47,11 @@ GATE_FUNCTIONS = {
     "$_MUX_": lambda pins: pins["B"] if pins["S"] else pins["A"],
 }
 
-# Types as the front end prints them: packed ranges, then '$' and the unpacked ranges
-TYPE_TEXT = re.compile(r"(?P<base>[^\[$]*)(?P<packed>(?:\[-?\d+:-?\d+\])*)(?:\$(?P<unpacked>(?:\[-?\d+:-?\d+\])+))?")
-RANGE = re.compile(r"\[(-?\d+):(-?\d+)\]")
-
 # Suffix that synthesis adds to a flip-flop's name, the kind of cell it came from ($_DFFE_PP_, say)
 CELL_KIND = re.compile(r"\$_[A-Z0-9_]+$")
 
 # Files that a run writes, removed first so that none is left from an earlier run
-OUTPUTS = ("report.txt", "results.json", "ast.json", "rtl.json", "rtl.json.registers", "netlist.json",
-           "netlist.json.cells", "reference.json", "reference.json.cells",
+OUTPUTS = ("report.txt", "results.json", "netlist.json", "netlist.json.cells", "reference.json", "reference.json.cells",
            "miter.json", "miter.aig", "miter.aig.map", "swept.aig", "abc_sweep.log", "abc_solve.log")
 
 
@@ -119,81 +114,6 @@ def aiger_outputs(path):
         for _ in range(latches):
             aiger.readline()
         return [int(aiger.readline()) for _ in range(outputs)]
-
-
-# RTL names
-
-def variable_types(ast):
-    types = {}
-
-    def walk(node, path):
-        if isinstance(node, list):
-            for item in node:
-                walk(item, path)
-            return
-        if not isinstance(node, dict):
-            return
-        kind = node.get("kind")
-        if kind == "Instance":
-            walk(node.get("body", {}), path + [node["name"]])
-        elif kind == "GenerateBlockArray":
-            for block in node.get("members", []):
-                if block.get("kind") == "GenerateBlock" and not block.get("isUninstantiated"):
-                    index = [m["value"] for m in block["members"] if m.get("kind") == "Parameter" and m.get("isLocal")]
-                    walk(block["members"], path + [f"{node['name']}[{index[0]}]"])
-        elif kind == "GenerateBlock":
-            if not node.get("isUninstantiated"):
-                walk(node.get("members", []), path + [node["name"]])
-        else:
-            if kind in ("Variable", "Net"):
-                types[".".join(path[1:] + [node["name"]])] = node.get("type", "")
-            for value in node.values():
-                walk(value, path)
-
-    walk(ast, [])
-    return types
-
-
-def dimensions(type_text, width):
-    match = TYPE_TEXT.fullmatch(type_text)
-    if not match:
-        return None
-    packed = [(int(a), int(b)) for a, b in RANGE.findall(match["packed"])]
-    unpacked = [(int(a), int(b)) for a, b in RANGE.findall(match["unpacked"] or "")]
-    elements = 1
-    for left, right in unpacked:
-        elements *= abs(left - right) + 1
-
-    # Take a named type (an enum) or an int as a vector of its width
-    if not packed and width > elements:
-        packed = [(width // elements - 1, 0)]
-    size = elements
-    for left, right in packed:
-        size *= abs(left - right) + 1
-    return (unpacked, packed) if size == width else None
-
-
-def element_names(name, type_text, width, position):
-    # The front end lays unpacked dimensions out like packed ones, the left index of each range at the
-    # most significant end: element [0][0] of logic x [4][4] is bit 15 of its vector and [3][3] bit 0
-    shape = dimensions(type_text, width)
-    if shape is None:
-        return []
-    unpacked, packed = shape
-    offset = width - 1 - position
-    indexes = []
-    for left, right in reversed(unpacked + packed):
-        length = abs(left - right) + 1
-        step = offset % length
-        offset //= length
-        indexes.append(left + step if left <= right else left - step)
-    indexes.reverse()
-    names = [name + "".join(f"[{i}]" for i in indexes)]
-
-    # Synthesis leaves a one-bit packed range out of the name
-    if packed and packed[-1][0] == packed[-1][1]:
-        names.append(name + "".join(f"[{i}]" for i in indexes[:-1]))
-    return names
 
 
 # Designs
@@ -280,35 +200,6 @@ class Register:
     def described(self):
         others = [alias for alias in self.aliases if alias != self.name]
         return f"{self.name} (also {', '.join(others)})" if others else self.name
-
-
-def rtl_registers(design, types, counted):
-    # Name each flip-flop bit by every variable that carries it
-    aliases = defaultdict(list)
-    for netname, info in design.netnames.items():
-        if netname not in types:
-            continue
-        width = len(info["bits"])
-        for position, bit in enumerate(info["bits"]):
-            if isinstance(bit, int):
-                aliases[bit] += element_names(netname, types[netname], width, position)
-
-    registers = []
-    for name, cell in design.cells.items():
-        if design.kind(cell) != "state":
-            continue
-        if cell["type"] not in FLIP_FLOPS:
-            raise Failure(f"RTL: {cell['type']} {name} is not a flip-flop")
-        output = cell["connections"]["Q"][0]
-        names = sorted(set(aliases[output]), key=lambda n: (-n.count("."), n)) or [f"(unnamed bit {output})"]
-        port, inverted, gates = design.clock_root(cell["connections"]["C"][0], names[0])
-        register = Register(design, names[0], [(name, output, 0)], cell["connections"]["D"][0],
-                            (port, inverted ^ (cell["type"] in INVERTED_CLOCK), gates))
-        register.aliases = names
-        registers.append(register)
-    if len(registers) != counted:
-        raise Failure(f"RTL: {counted} register bits before optimization, {len(registers)} after")
-    return registers
 
 
 def cell_models(library):
@@ -435,12 +326,12 @@ def netlist_registers(design, models, held_bits):
 
 # Registers are paired by name. Synthesis names each flip-flop after the RTL bit that it holds, indexed as
 # SystemVerilog indexes it (u_cmp_match.decide_group_full[2][1] is element [2][1] of an unpacked array),
-# with the kind of cell appended. The RTL bits get the same names from the front end's own types, so an
-# element pairs with the element of the same indexes wherever the front end stores it in its vector.
+# with the kind of cell appended, which is left out of the name. Both netlists come from the same
+# synthesis script, so a register that both hold has the same name in each.
 
-def pair(rtl, netlist):
+def pair(reference, netlist):
     by_alias = defaultdict(list)
-    for register in rtl:
+    for register in reference:
         for alias in register.aliases:
             by_alias[alias].append(register)
     problems = []
@@ -449,10 +340,10 @@ def pair(rtl, netlist):
         if not register.flop or not partners:
             continue
         if len(partners) > 1:
-            problems.append(f"netlist register {register.name} matches {len(partners)} RTL bits")
+            problems.append(f"netlist register {register.name} matches {len(partners)} reference bits")
         elif partners[0].partner:
             problems.append(f"netlist registers {register.name} and {partners[0].partner.name} "
-                            f"both match RTL bit {partners[0].name}")
+                            f"both match reference bit {partners[0].name}")
         else:
             register.partner, partners[0].partner = partners[0], register
     return problems
@@ -615,8 +506,8 @@ def check_inputs(paths):
             raise Failure(f"missing input {path}")
 
 
-def yosys_environment(args, top, netlist, sources=()):
-    return dict(REGEQ_TOP=top, REGEQ_SOURCES=" ".join(sources), REGEQ_MACRO_LIB=args.macro_lib,
+def yosys_environment(args, top, netlist):
+    return dict(REGEQ_TOP=top, REGEQ_MACRO_LIB=args.macro_lib,
                 REGEQ_SEQUENTIAL_LIBS=" ".join(args.sequential_libs),
                 REGEQ_COMBINATIONAL_LIBS=" ".join(args.combinational_libs), REGEQ_NETLIST=netlist)
 
@@ -864,42 +755,6 @@ def write_report(out, title, result, changes_allowed=False):
     return passed
 
 
-def compare(args):
-    out, held, description = prepare(args)
-    top, sources, macros = description["top"], description["files"], set(description.get("macros", []))
-    check_inputs([args.netlist, args.macro_lib, *args.sequential_libs, *args.combinational_libs, *sources])
-    say(f"comparing {args.netlist} with the RTL of {top}, {', '.join(f'{k} held at {v}' for k, v in held.items())}")
-
-    # Read both designs side by side
-    environment = yosys_environment(args, top, args.netlist, sources)
-
-    def read_rtl():
-        run_yosys("ast", out / "ast.json", environment, out / "ast.log", stdout=out / "ast.json")
-        run_yosys("rtl", out / "rtl.json", environment, out / "rtl.log")
-
-    say("reading the RTL and the netlist")
-    with ThreadPoolExecutor(max_workers=min(2, args.jobs)) as pool:
-        jobs = [pool.submit(read_rtl),
-                pool.submit(run_yosys, "netlist", out / "netlist.json", environment, out / "netlist.log")]
-        for job in jobs:
-            job.result()
-    say(f"read both designs, {elapsed()}")
-
-    # Name the RTL's register bits
-    types = variable_types(json.loads((out / "ast.json").read_text()))
-    rtl = Design("RTL", read_module(out / "rtl.json", top), macros)
-    counted = int((out / "rtl.json.registers").read_text().split()[0])
-    rtl_regs = rtl_registers(rtl, types, counted)
-    say(f"RTL has {len(rtl_regs)} register bits")
-
-    # Find the netlist's flip-flops and latches, with the held inputs applied
-    netlist, net_regs = read_netlist("netlist", out / "netlist.json", top, macros, held, rtl)
-
-    result = prove(rtl, rtl_regs, netlist, net_regs, held, args, out, environment)
-    title = [f"Register comparison of {args.netlist} with the RTL of {top}", conditions(held, args)]
-    return 0 if write_report(out, title, result) else 1
-
-
 def register_record(register):
     return dict(name=register.name, instance=register.instance, clock=register.clock, edge=register.edge,
                 gates=register.gates)
@@ -946,36 +801,12 @@ def compare_netlists(args):
     return 0 if passed else 1
 
 
-# Bad netlist
-
-def invert_data(args):
-    text = Path(args.netlist).read_text()
-    pattern = re.compile(r"^( *)\w+ +\\" + re.escape(args.register) + r"\$_[A-Z0-9_]+ +\((.*?)\);", re.M | re.S)
-    matches = list(pattern.finditer(text))
-    if len(matches) != 1:
-        raise Failure(f"{len(matches)} flip-flops named {args.register} in {args.netlist}")
-    match = matches[0]
-    data = re.search(r"\.D\((.*?)\)", match[2], re.S)
-    if not data:
-        raise Failure(f"{args.register} has no D pin")
-
-    # Insert an inverter in front of D
-    indent = match[1]
-    inverter = (f"{indent}wire regeq_inverted_d;\n"
-                f"{indent}{args.inverter} regeq_invert (.A({data[1]}), .Y(regeq_inverted_d));\n")
-    cell = match[0].replace(data[0], ".D(regeq_inverted_d)")
-    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.output).write_text(text[:match.start()] + inverter + cell + text[match.end():])
-    say(f"wrote {args.output} with the D input of {args.register} inverted")
-    return 0
-
-
 def main():
-    parser = argparse.ArgumentParser(description="Compare a netlist with the RTL or with another netlist, "
+    parser = argparse.ArgumentParser(description="Compare a netlist with another netlist of the same design, "
                                                  "register by register")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    # Options of both comparisons
+    # Options of the comparison
     common = argparse.ArgumentParser(add_help=False)
     common.add_argument("--netlist", required=True)
     common.add_argument("--design", default="design.json")
@@ -989,22 +820,14 @@ def main():
     common.add_argument("--conflicts", type=int, default=1000000, help="conflict limit of each remaining compare point")
     common.add_argument("--time-limit", type=int, default=600, help="seconds for each solver run")
 
-    commands.add_parser("compare", parents=[common], help="compare a netlist with the RTL")
-
     netlists = commands.add_parser("compare-netlists", parents=[common],
                                    help="compare a netlist with a reference netlist of the same design")
     netlists.add_argument("--reference", required=True)
     netlists.add_argument("--changes-allowed", action="store_true",
                           help="list different and unpaired registers as changes, and fail only on undecided points")
 
-    invert = commands.add_parser("invert-data", help="copy a netlist with one flip-flop's D input inverted")
-    invert.add_argument("--netlist", required=True)
-    invert.add_argument("--register", required=True)
-    invert.add_argument("--inverter", required=True)
-    invert.add_argument("--output", required=True)
-
     args = parser.parse_args()
-    commands = {"compare": compare, "compare-netlists": compare_netlists, "invert-data": invert_data}
+    commands = {"compare-netlists": compare_netlists}
     try:
         return commands[args.command](args)
     except Failure as failure:
@@ -1013,11 +836,9 @@ def main():
         message, details = f"the comparison stopped: {type(error).__name__}: {error}", []
     for line in details:
         print(line)
-    if args.command != "invert-data":
-        reference = "the RTL" if args.command == "compare" else args.reference
-        Path(args.out).mkdir(parents=True, exist_ok=True)
-        (Path(args.out) / "report.txt").write_text(f"Register comparison of {args.netlist} with {reference}\n\n"
-                                                   f"FAIL {message}\n")
+    Path(args.out).mkdir(parents=True, exist_ok=True)
+    (Path(args.out) / "report.txt").write_text(f"Register comparison of {args.netlist} with {args.reference}\n\n"
+                                               f"FAIL {message}\n")
     print(f"register-equivalence: FAIL {message}", flush=True)
     return 1
 

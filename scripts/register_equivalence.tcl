@@ -7,34 +7,6 @@ set macro_lib $::env(REGEQ_MACRO_LIB)
 set sequential_libs $::env(REGEQ_SEQUENTIAL_LIBS)
 
 switch $step {
-    ast {
-        # Print the elaborated design, whose types give each array's dimensions
-        yosys read_liberty -lib {*}$sequential_libs $macro_lib
-        yosys read_slang --top $top --no-implicit-memories --ignore-assertions --threads 1 \
-            --ast-compilation-only --dump-ast {*}$::env(REGEQ_SOURCES)
-    }
-
-    rtl {
-        # Read the RTL, with the clock gate and macro cells as black boxes
-        yosys read_liberty -lib {*}$sequential_libs $macro_lib
-        yosys read_slang --top $top --no-implicit-memories --ignore-assertions --threads 1 {*}$::env(REGEQ_SOURCES)
-        yosys hierarchy -check -top $top
-        yosys proc
-        yosys flatten -noscopeinfo
-
-        # Split the registers into bits and count them before any optimization
-        yosys techmap t:\$dff
-        yosys setattr -set keep 1 t:\$_DFF_*
-        yosys tee -q -o $output.registers select -count t:\$_DFF_*
-
-        # Fold constants and map to gates
-        # Flip-flop optimization is left out, because it removes constant registers that keep cannot hold
-        yosys opt -noff -keepdc
-        yosys techmap
-        yosys opt -noff -keepdc
-        yosys write_json $output
-    }
-
     netlist {
         # Read flip-flops and latches by their Liberty function
         # Yosys cannot read the clock gates' state tables, so they come in as black boxes with the macro

@@ -15,6 +15,15 @@ byte for byte, built in the working tree), without fill and signal wires: the fo
 the north edge, the eight bump landings as groups of M9 straps, and the ring, scan, clock and reset pins on the south
 edge.*
 
+## Release 1.2.1
+
+Release 1.2.1 declares the rows of the matcher's two-dimensional arrays descending, in a second patch in `eco/` after
+the line counters' patch, so that the sign-off command's rtl check pairs those registers with the right RTL elements.
+The function, the synthesized netlist and the layout are release 1.2's. The register comparison with the RTL and the
+matcher case, which stood in for the rtl check, are removed; the ECO keeps the netlist comparison that its patch comes
+from. Its release run is recorded in `runs/` once made; until then every figure below is release 1.2's, from run
+`r19-release-1.2`.
+
 ## Release 1.2
 
 Release 1.2 is commit `bb33845`. It adds RAW_LINES (0x02) and POISONED_LINES (0x03), read-only ring registers that
@@ -43,11 +52,11 @@ LEF pins against release 1.1's (650 of 650 equal), the IR reports and bump curre
 comparison (9,950 of 9,950 register bits) with its failing case. The test command passed on the same clone afterwards,
 14 steps in 19.4 minutes.
 
-The open row is the same fault of the sign-off command as in release 1.1, tried again on the new netlist with the same
-result: its rtl check pairs the netlist's element `[i][k]` of the matcher's two-dimensional register arrays with the
-RTL's element `[i][N-1-k]`, so it reports 360 of the matcher's registers as different. `make rtl-pairing-case` shows
-it on the matcher alone, and `make register-equivalence` stands in: it proves all 9,950 register bits and 1,466
-outputs and macro inputs of the final netlist equal to the RTL of release 1.2. The equivalence check proves the final
+The open row was the same fault of the sign-off command as in release 1.1, tried again on the new netlist with the
+same result: its rtl check paired the netlist's element `[i][k]` of the matcher's two-dimensional register arrays with
+the RTL's element `[i][N-1-k]`, so it reported 360 of the matcher's registers as different. In release 1.2 a matcher
+case showed it on the matcher alone, and a register comparison with the RTL stood in: it proved all 9,950 register bits
+and 1,466 outputs and macro inputs of the final netlist equal to the RTL of release 1.2. Release 1.2.1 removes both. The equivalence check proves the final
 netlist equal to the resynthesized one, and the bench passes on both netlists at both grades.
 
 What changed from release 1.1 (commit `72ab8a4`, run `r18-release-1.1`), and why:
@@ -88,8 +97,8 @@ What the verdicts leave unchecked, sampled or open:
 - The two SPEF views are equal, because the kit's extraction rules hold one model. The Liberty models leave out the
   exceptions that name a path, which the integration notes list. Pin access to the abstract from a top level was not
   tried.
-- The RTL reading by Yosys's slang front end (in `make register-equivalence`) still leaves 76 unknown values, all in
-  release 1.1's tracker and parser, none in the new logic. The comparison takes each as 0.
+- The RTL reading by Yosys's slang front end in release 1.2's register comparison left 76 unknown values, all in
+  release 1.1's tracker and parser, none in the new logic. The comparison took each as 0.
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Run |
 |---|---|---|---|---|
@@ -162,7 +171,7 @@ which tool runs each step. `make picture` needs Debian's
 | Command | Result |
 |---|---|
 | `make ci` | the test command: specification lock, design description, bench, coverage and mutants at both grades, placement, floorplan check, equivalence of the placed netlist, scan shift on the placed netlist, utilization at freeze, early sign-off at both grades, and the failing cases of the project's checks |
-| `make signoff` | release 1.1's layout, the ECO on it to GDS, `signoff run signoff/lce.toml` and `signoff run signoff/lce_900.toml` in full on the one GDS, then the project's own checks, the hand-off views of both grades and the register comparison |
+| `make signoff` | release 1.1's layout, the ECO on it to GDS, `signoff run signoff/lce.toml` and `signoff run signoff/lce_900.toml` in full on the one GDS, then the project's own checks and the hand-off views of both grades |
 | `make bench`, `make bench-900` | `signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants`, and the same with `signoff/lce_900.toml`, whose design description runs mclk at 1.111 ns |
 | `make synth`, `make eco-synth` | release 1.1's netlist in `build/synth/lce.v`, and release 1.2's in `build/eco/synth/lce.v`, with cells by unit, built for the 900 MHz period, at which layout closes too |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make final` | each stage of release 1.1's layout, the ECO's start, from the database of the stage before |
@@ -176,8 +185,6 @@ which tool runs each step. `make picture` needs Debian's
 | `make early`, `make early-900` | `signoff run --early` on the placed design at each grade |
 | `make picture` | `doc/layout.png` |
 | `make mutant-proof`, `make eco-mutant-proof` | the proofs that the packer's and the restart wait's surviving mutants change nothing, outside CI, with sby |
-| `make register-equivalence` | the final netlist compared with the RTL register by register; `make register-equivalence-fails` shows it failing on an inverted D input |
-| `make rtl-pairing-case` | the matcher alone through the rtl check, with its netlist as written and with its arrays' names reversed in each row |
 
 The lane plan (the specification), the interface specification, the integration notes and the design review are in
 `doc/`, and the run table and the records of the runs in `runs/`.
