@@ -26,7 +26,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/lce.v
 EQ_NAME ?= $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 EQ_WORK = $(abspath $(shell mkdir -p build && realpath build))/equivalence/$(EQ_NAME)
 
-.PHONY: synth equivalence macro-liberty rtl-pairing-netlist
+.PHONY: synth equivalence macro-liberty
 
 macro-liberty: $(MACRO_LIB)
 
@@ -54,17 +54,3 @@ $(SYNTH_DIR)/ref.v: $(SYNTH_SOURCES) $(MACRO_LIB)
 equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/ref.v
 	tclsh tools/eqcheck/job.tcl $(EQ_WORK) $(SYNTH_DIR)/ref.v $(EQ_NETLIST) $(SYNTH_DIR)/stages
 	cd $(EQ_WORK) && eqcheck --config job.yaml
-
-# The matcher built alone, without constraints, for the register pairing case
-RTL_PAIRING_DIR ?= build/rtl-pairing
-RTL_PAIRING_SOURCES = rtl/lce_pkg.sv rtl/lce_clock_gate.sv rtl/lce_cmp_match.sv
-
-rtl-pairing-netlist: $(RTL_PAIRING_DIR)/synth/lce_cmp_match.v
-
-$(RTL_PAIRING_DIR)/synth/lce_cmp_match.v: tools/synth.tcl $(RTL_PAIRING_SOURCES) $(MACRO_LIB)
-	rm -rf $(RTL_PAIRING_DIR)/synth
-	mkdir -p $(RTL_PAIRING_DIR)/synth
-	gatesyn tools/synth.tcl out=$(RTL_PAIRING_DIR)/synth top=lce_cmp_match sdc= threads=$(SYNTH_THREADS) \
-		$(RTL_PAIRING_SOURCES) > $(RTL_PAIRING_DIR)/synth/synth.log 2>&1 || \
-		{ tail -20 $(RTL_PAIRING_DIR)/synth/synth.log; exit 1; }
-	@test -s $@
