@@ -599,7 +599,9 @@ changes, but every existing test stays and passes.
 
 The ECO (run ``r19-release-1.2``) added 600 cells and removed 68, and moved and resized none. Setup WNS at SS went from
 +38.5 to +34.3 ps at 900 MHz and from +177.5 to +173.3 ps at 800 MHz, and FF hold from +8.1 to +7.9 ps on
-``ring_in[0]``. Both sign-offs are open only on the rtl check's tool row, as in release 1.1.
+``ring_in[0]``. Both sign-offs were open only on the rtl check's tool row, as in release 1.1. Release 1.2.1 (run
+``r20-release-1.2.1``) closes that row with the matcher's change listed below, on the same layout: both sign-offs
+pass.
 
 Changes after freeze
 --------------------

@@ -238,3 +238,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +7.9 (FF)
      - 0
      - 0
+   * - ``r20-release-1.2.1``
+     - ``bcbbc5b``
+     - the matcher's rows declared descending, release 1.2's layout unchanged, sign-off at both grades, PASS, release
+       1.2.1 from a fresh clone
+     - 54,366 (placed)
+     - 8,050
+     - 55.1%
+     - +34.3 (900 MHz), +173.3 (800 MHz)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0

@@ -6,30 +6,53 @@ compressed read lines on their way back to the host, at one line every four cycl
 built in ASAP7 as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros, with a
 power grid fed from flip-chip bumps. One layout serves two speed grades of the controller: mclk at 800 MHz (DDR5-6400)
 and at 900 MHz (DDR5-7200), in the same outline, bumps, pin order and macro placement. Release 1.2 adds two read-only
-ring registers that count raw and poisoned lines, put into release 1.1's routed layout by a functional ECO.
+ring registers that count raw and poisoned lines, put into release 1.1's routed layout by a functional ECO. Release
+1.2.1 is commit `bcbbc5b`, signed off at both grades in run `r20-release-1.2.1` on release 1.2's layout, unchanged.
 
 ![Lane after the ECO, run r19-release-1.2](doc/layout.png)
 
-*Layout of release 1.2, drawn by `make picture` from the final DEF of release run `r19-release-1.2` (the same file,
-byte for byte, built in the working tree), without fill and signal wires: the four macro pairs under their buses on
-the north edge, the eight bump landings as groups of M9 straps, and the ring, scan, clock and reset pins on the south
-edge.*
+*Layout of releases 1.2 and 1.2.1, drawn by `make picture` from the final DEF of release run `r19-release-1.2` (the
+same file, byte for byte, built in the working tree), without fill and signal wires: the four macro pairs under their
+buses on the north edge, the eight bump landings as groups of M9 straps, and the ring, scan, clock and reset pins on
+the south edge. Release run `r20-release-1.2.1` rebuilt the same final DEF, byte for byte.*
 
 ## Release 1.2.1
 
-Release 1.2.1 declares the rows of the matcher's two-dimensional arrays descending, in a second patch in `eco/` after
-the line counters' patch, so that the sign-off command's rtl check pairs those registers with the right RTL elements.
-The function, the synthesized netlist and the layout are release 1.2's. The register comparison with the RTL and the
-matcher case, which stood in for the rtl check, are removed; the ECO keeps the netlist comparison that its patch comes
-from. Its release run is recorded in `runs/` once made; until then every figure below is release 1.2's, from run
-`r19-release-1.2`.
+Release 1.2.1 is commit `bcbbc5b`. It declares the rows of the matcher's two-dimensional arrays descending
+(`[4][STORED-1:0]` and `[4][3:0]` in place of `[4][STORED]` and `[4][4]`), in a second patch in `eco/` applied after
+the line counters' patch, because the frozen RTL stays as it is under the ECO rule. The sign-off command's rtl check
+paired the netlist's element `[i][k]` of an ascending row with the RTL's element `[i][N-1-k]`, so in release 1.2 it
+reported 360 of the matcher's registers as different, and both grades were open on a tool row. Every access in the
+matcher names one element by its index, and whole rows are copied only between rows declared alike, so the function,
+the register names and the bench are unchanged ("Cattolica-LCE lane plan", section "Changes after freeze").
+
+The patched RTL synthesizes to the same netlist as release 1.2's, byte for byte, so the ECO takes the same patch (109
+new and 28 changed registers, 474 gates) and builds the same final DEF as release 1.2, byte for byte (SHA-256
+`3f219b42...`). Every layout figure below is therefore release 1.2's, measured again in run `r20-release-1.2.1`.
+
+`make signoff` on a fresh clone of commit `bcbbc5b` (run `r20-release-1.2.1`) rebuilt release 1.1's layout, applied the
+ECO, and ran the sign-off command on the ECO's GDS twice, with `signoff/lce.toml` at 800 MHz and with
+`signoff/lce_900.toml` at 900 MHz, each with a `[frozen]` table against the rebuilt release 1.1 DEF. Both verdicts are
+**SIGNOFF PASS**: 29 checks passed at each grade, with antenna, rebuilt, levels, faults and record not applicable (the
+run wrote the record's figures, which equal release 1.2's), and `signoff/pending` has no row. The rtl check proved
+9,951 of 9,951 registers' next states, 9,950 registers' clocks and resets and 1,168 macro inputs equal to the RTL at
+each grade. Every figure below comes from that run and that commit. The project's own checks all passed in the same
+run: the start check failing on a changed DEF, the patch proved against the new netlist and failing on a swapped pin,
+the snapshot assertion failing without the restart wait, the four-state reset check, the scan shift through all eight
+chains, the floorplan and chain check on the ECO layout, the SLVT share (5.9%), the utilization at freeze (48.15%), all
+26 views with their checks, the LEF pins against release 1.1's (650 of 650 equal), and the IR reports and bump currents
+of both grades. The test command passed on the same clone afterwards, 14 steps in 23.8 minutes.
+
+The register comparison with the RTL and the matcher case, which stood in for the rtl check in releases 1.0.1 to 1.2,
+are removed. The ECO keeps the netlist-to-netlist comparison that its patch is taken from.
 
 ## Release 1.2
 
-Release 1.2 is commit `bb33845`. It adds RAW_LINES (0x02) and POISONED_LINES (0x03), read-only ring registers that
-count the lines sent raw to memory and the lines returned poisoned to the host ("Cattolica-LCE interface", section
-"Registers"). They go into release 1.1's routed layout by a functional ECO: the outline, pins, grid, macro placement,
-placement of every existing cell and the clock tree stay, and only the new logic is placed and routed.
+Release 1.2 is commit `bb33845` (run `r19-release-1.2`). It adds RAW_LINES (0x02) and POISONED_LINES (0x03),
+read-only ring registers that count the lines sent raw to memory and the lines returned poisoned to the host
+("Cattolica-LCE interface", section "Registers"). They go into release 1.1's routed layout by a functional ECO: the
+outline, pins, grid, macro placement, placement of every existing cell and the clock tree stay, and only the new logic
+is placed and routed.
 
 The repository's RTL, bench, constraints and layout scripts are release 1.1's, so `make final` rebuilds release 1.1's
 layout, which is the ECO's start. The RTL and bench of release 1.2 are a patch in `eco/` that the build applies to a
@@ -38,26 +61,6 @@ of release 1.1's DEF and GDS in the run record, the patch is taken from the two 
 register and copied into the database, the new cells are placed with every start cell locked, the changed nets are
 routed, and timing is repaired on the new cells first. Release 1.1 itself stays buildable from its commit: `git
 checkout 72ab8a4` and `make signoff`.
-
-`make signoff` on a fresh clone of that commit (run `r19-release-1.2`) rebuilt release 1.1's layout, applied the ECO,
-and ran the sign-off command on the ECO's GDS twice, with `signoff/lce.toml` at 800 MHz and with `signoff/lce_900.toml`
-at 900 MHz, each with a `[frozen]` table against the rebuilt release 1.1 DEF. Both verdicts are **SIGNOFF OPEN**: 28
-checks passed at each grade, the frozen check among them, and the rtl check is open on the tool row of `signoff/pending`
-at each grade, so neither grade is signed off. Every other check passed at both grades, timing included. Every figure
-below comes from that run and that commit. The project's own checks all passed in the same run: the start check failing
-on a changed DEF, the patch proved against the new netlist and failing on a swapped pin, the snapshot assertion failing
-without the restart wait, the four-state reset check, the scan shift through all eight chains, the floorplan and chain
-check on the ECO layout, the SLVT share (5.9%), the utilization at freeze (48.15%), all 26 views with their checks, the
-LEF pins against release 1.1's (650 of 650 equal), the IR reports and bump currents of both grades, and the register
-comparison (9,950 of 9,950 register bits) with its failing case. The test command passed on the same clone afterwards,
-14 steps in 19.4 minutes.
-
-The open row was the same fault of the sign-off command as in release 1.1, tried again on the new netlist with the
-same result: its rtl check paired the netlist's element `[i][k]` of the matcher's two-dimensional register arrays with
-the RTL's element `[i][N-1-k]`, so it reported 360 of the matcher's registers as different. In release 1.2 a matcher
-case showed it on the matcher alone, and a register comparison with the RTL stood in: it proved all 9,950 register bits
-and 1,466 outputs and macro inputs of the final netlist equal to the RTL of release 1.2. Release 1.2.1 removes both. The equivalence check proves the final
-netlist equal to the resynthesized one, and the bench passes on both netlists at both grades.
 
 What changed from release 1.1 (commit `72ab8a4`, run `r18-release-1.1`), and why:
 
@@ -77,9 +80,8 @@ What changed from release 1.1 (commit `72ab8a4`, run `r18-release-1.1`), and why
 - Power is taken over the sustained workload alone, which the workload run now marks, because the counters' peak test
   joined that run.
 
-What the verdicts leave unchecked, sampled or open:
+What the verdicts leave unchecked or sample, and what is open:
 
-- The rtl check's register item is open at both grades, as above.
 - DRC runs the deck on 40 of the die's 200 windows in each run. 49,752 markers lie in rules that stock blocks break
   too, and are not judged.
 - The macros' power and layout are the specification's 3 mW at 800 MHz (3.375 mW at 900 MHz) and their LEF, so power
@@ -97,29 +99,27 @@ What the verdicts leave unchecked, sampled or open:
 - The two SPEF views are equal, because the kit's extraction rules hold one model. The Liberty models leave out the
   exceptions that name a path, which the integration notes list. Pin access to the abstract from a top level was not
   tried.
-- The RTL reading by Yosys's slang front end in release 1.2's register comparison left 76 unknown values, all in
-  release 1.1's tracker and parser, none in the new logic. The comparison took each as 0.
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Run |
 |---|---|---|---|---|
-| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +173.3 ps at SS, TNS 0 everywhere | WNS +34.3 ps at SS, TNS 0 everywhere | `r19-release-1.2` |
-| Hold, routed | no negative slack in either mode at any corner | +7.9 ps at FF in both modes | +7.9 ps at FF in both modes | `r19-release-1.2` |
-| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r19-release-1.2` |
-| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r19-release-1.2` |
-| Read latency without contention | 12 cycles at most | 10 | 10 | `r19-release-1.2` |
-| Standard cells | about 50,000 (ceiling 100,000) | 49,184 synthesized, 54,366 placed with scan, tree, repair and the ECO | the same layout | `r19-release-1.2` |
-| ECO | no start cell moved; only new logic placed and routed | 600 cells added, 68 removed, 0 resized, 0 moved, 908 nets rerouted | the same layout | `r19-release-1.2` |
-| SLVT share | 25% of cells at most | 5.9% | the same layout | `r19-release-1.2` |
-| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.15% at freeze, 55.1% routed | the same layout | `r19-release-1.2` |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.64%, VSS 1.40% at 47.3 mW | VDD 1.85%, VSS 1.57% at 53.2 mW | `r19-release-1.2` |
-| Scan | eight chains | eight, 1,243 to 1,244 flip-flops, each shifts in the final netlist | the same layout | `r19-release-1.2` |
-| Signal layers, routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 opens and shorts | the same layout | `r19-release-1.2` |
-| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r19-release-1.2` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 19 of 20 | the same | `r19-release-1.2` |
-| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r19-release-1.2` |
-| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r19-release-1.2` |
-| Equivalence to the RTL | every register proved | rtl check open (tool fault), 9,950 of 9,950 register bits by the stand-in | the same | `r19-release-1.2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, rtl open | SIGNOFF OPEN, 28 checks passed, rtl open | `r19-release-1.2` |
+| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +173.3 ps at SS, TNS 0 everywhere | WNS +34.3 ps at SS, TNS 0 everywhere | `r20-release-1.2.1` |
+| Hold, routed | no negative slack in either mode at any corner | +7.9 ps at FF in both modes | +7.9 ps at FF in both modes | `r20-release-1.2.1` |
+| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r20-release-1.2.1` |
+| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r20-release-1.2.1` |
+| Read latency without contention | 12 cycles at most | 10 | 10 | `r20-release-1.2.1` |
+| Standard cells | about 50,000 (ceiling 100,000) | 49,184 synthesized, 54,366 placed with scan, tree, repair and the ECO | the same layout | `r20-release-1.2.1` |
+| ECO | no start cell moved; only new logic placed and routed | 600 cells added, 68 removed, 0 resized, 0 moved, 908 nets rerouted | the same layout | `r20-release-1.2.1` |
+| SLVT share | 25% of cells at most | 5.9% | the same layout | `r20-release-1.2.1` |
+| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.15% at freeze, 55.1% routed | the same layout | `r20-release-1.2.1` |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.64%, VSS 1.40% at 47.3 mW | VDD 1.85%, VSS 1.57% at 53.2 mW | `r20-release-1.2.1` |
+| Scan | eight chains | eight, 1,243 to 1,244 flip-flops, each shifts in the final netlist | the same layout | `r20-release-1.2.1` |
+| Signal layers, routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 opens and shorts | the same layout | `r20-release-1.2.1` |
+| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r20-release-1.2.1` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 19 of 20 | the same | `r20-release-1.2.1` |
+| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r20-release-1.2.1` |
+| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r20-release-1.2.1` |
+| Equivalence to the RTL | every register proved | rtl check: 9,951 of 9,951 registers, 1,168 of 1,168 macro inputs | the same | `r20-release-1.2.1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | SIGNOFF PASS, 29 checks passed, none open | `r20-release-1.2.1` |
 
 | Mode | Corner | WNS at 800 MHz (ps) | WNS at 900 MHz (ps) | TNS (ps) | Hold (ps) |
 |---|---|---|---|---|---|
@@ -139,8 +139,9 @@ What the verdicts leave unchecked, sampled or open:
 | Bump currents | 13.4 to 22.2 mA a bump, 67.6 mA on each net | 15.0 to 24.9 mA a bump, 75.9 mA on each net |
 | Clock skew | 19.8 ps | 19.8 ps |
 
-The record of run `r19-release-1.2` compares every figure with release 1.1, gives the ECO's figures and the FF hold on
-every clock leaf that it touched, before and after.
+The record of run `r20-release-1.2.1` compares its figures with release 1.2's. The record of run `r19-release-1.2`
+compares every figure with release 1.1, and gives the ECO's figures and the FF hold on every clock leaf that it
+touched, before and after.
 
 ## Hand-off views
 
