@@ -54,6 +54,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(PNR_MAKE_ARGS)
 
 include eco/eco.mk
+include eco/spare.mk
 
 .PHONY: floorplan place place-netlist cts route final early early-900 bench-900 check-floorplan check-floorplan-fails picture pins \
 	power-sources clean-flow ci bench scan-shift-placed signoff signoff-scripts
@@ -184,16 +185,18 @@ clean-flow:
 
 # Whole sign-off of the released layout at each grade, then the checks that
 # the sign-off command leaves to the project; every step runs even when one
-# before fails. The released layout is the ECO's, on release 1.1's database,
-# which the flow rebuilds first. The views and the IR reports follow each
-# grade's run; the other checks judge the layout, the netlist or the chains,
-# which are the same at both grades
-SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails reset-check scan-shift check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir
+# before fails. The released layout is release 1.3's: spare cells placed
+# into release 1.2.1's, which is the functional ECO on release 1.1's
+# database; the flow rebuilds both first. The views and the IR reports
+# follow each grade's run; the other checks judge the layout, the netlist or
+# the chains, which are the same at both grades
+SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails spare-start-fails spare-check reset-check scan-shift \
+	scan-shift-fails check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir
 SIGNOFF_ARGS ?=
 RELEASE_ARGS = SCAN_ODB=$(RELEASE_RESULTS)/6_final.odb SCAN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
 	FLOORPLAN_CHECK_DEF=$(RELEASE_RESULTS)/6_final.def
 
-signoff: eco-final $(foreach grade,$(GRADES),$(call release_design,$(grade)))
+signoff: spare-final $(foreach grade,$(GRADES),$(call release_design,$(grade)))
 	@failed=""; \
 	for grade in $(GRADES); do \
 		signoff run signoff/$$grade.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off:$$grade"; \

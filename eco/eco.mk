@@ -21,7 +21,8 @@ ECO_RECORD = runs/r19-release-1.2.rst
 START_DEF = $(FLOW_RESULTS)/6_final.def
 START_GDS = $(FLOW_RESULTS)/6_final.gds
 
-# The released layout and its design description
+# Release 1.2.1's layout and its design description; eco/spare.mk then
+# makes release 1.3's layout the released one
 RELEASE_RESULTS = $(ECO_RESULTS)
 RELEASE_DESIGN = $(ECO_DIR)/design.json
 release_design = $(if $(filter lce,$(1)),$(RELEASE_DESIGN),$(ECO_DIR)/grades/$(1)/design.json)

@@ -85,7 +85,9 @@ proc register_latency {clock} {
     set late {}
     set early {}
     foreach pin [get_pins -of_objects $flops -filter "name == CLK"] {
-        if {[get_property [lindex [get_property $pin clocks] 0] name] ne $clock} {
+        # A spare flip-flop's clock pin is tied and has no clock
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne $clock} {
             continue
         }
         lappend late [get_property $pin arrival_max_rise]

@@ -6,6 +6,7 @@ set def_file $::env(CHECK_DEF)
 set config_file $::env(CHECK_CONFIG)
 set pin_file $::env(CHECK_PINS)
 set failures 0
+source [file join [file dirname [info script]] spare_list.tcl]
 
 proc fail {message} {
     global failures
@@ -325,8 +326,13 @@ if {[llength $lengths] == 8} {
 set open 0
 set direct 0
 set enable_nets [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[unused_spare [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set net [[$inst findITerm SE] getNet]
@@ -348,7 +354,8 @@ set widest [tcl::mathfunc::max 0 {*}[dict values $enable_nets]]
 if {$widest > 64} {
     fail "a scan enable net drives $widest flops, more than 64"
 } else {
-    pass "scan enable reaches the flops over [dict size $enable_nets] buffered nets of at most $widest loads"
+    pass "scan enable reaches the flops over [dict size $enable_nets] buffered nets of at most $widest loads\
+        ($spare_flops unused spare flip-flops left out)"
 }
 
 finish

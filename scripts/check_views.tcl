@@ -5,6 +5,7 @@ set pin_file [file join $root flow pins.txt]
 set config_file [file join $root flow config.mk]
 source [file join $root flow bump_sites.tcl]
 source [file join $root flow die_size.tcl]
+source [file join $root scripts spare_list.tcl]
 set failures 0
 
 proc fail {message} {
@@ -570,14 +571,23 @@ proc check_scan {path netlist} {
         pass "$count chains from scan_in to scan_out"
     }
 
-    # Together the chains hold every scan flop of the netlist
-    set flops [regexp -all -line {^\s*SDF\w*\s+\S+\s*\(} [read_file $netlist]]
+    # Together the chains hold every scan flop of the netlist but the
+    # unused spares
+    set flops 0
+    set spare_flops 0
+    foreach {line name} [regexp -all -inline -line {^\s*SDF\w*\s+(\S+)\s*\(} [read_file $netlist]] {
+        if {[unused_spare [string trimleft $name \\]]} {
+            incr spare_flops
+        } else {
+            incr flops
+        }
+    }
     if {$flops == 0} {
         fail "$netlist has no scan flops"
     } elseif {$length != $flops} {
         fail "the chains hold $length flops, $netlist has $flops scan flops"
     } else {
-        pass "the chains hold all $flops scan flops of $netlist"
+        pass "the chains hold all $flops scan flops of $netlist, whose $spare_flops unused spare flip-flops are on none"
     }
 }
 

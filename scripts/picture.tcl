@@ -30,5 +30,26 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+# Mark the spare cells' clusters, when the layout has spares: each cluster's
+# cells are highlighted, with a rectangle round them
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(c[0-9][0-9])_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster [$inst getBBox]
+    }
+}
+if {[dict size $clusters] > 0} {
+    # An obstruction on M9 round each cluster, 1.5 um out, is drawn as a box
+    set dbu [$block getDbUnitsPerMicron]
+    set out [expr {round(1.5 * $dbu)}]
+    dict for {cluster boxes} $clusters {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $out}] \
+            [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $out}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $out}] \
+            [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $out}]
+    }
+    puts "picture: [dict size $clusters] spare clusters marked"
+}
 save_image -width 900 $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

@@ -50,8 +50,29 @@ RECORD_LINE = re.compile(r"^\s+([0-9a-f]{64})\s+(def|gds)\s+(\S+)\s*$")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--record", help="run record whose digest table the files must match")
+    parser.add_argument("--sha256", help="digest that the one file given must have, in place of a record's table")
+    parser.add_argument("--cited-in", help="run record that must give the --sha256 digest")
     parser.add_argument("files", nargs="+", help="KIND=PATH, with KIND def or gds")
     args = parser.parse_args()
+
+    if args.sha256:
+        if args.record or len(args.files) != 1:
+            sys.exit("release_digest: --sha256 takes one file and no --record")
+        if not re.fullmatch(r"[0-9a-f]{64}", args.sha256):
+            sys.exit(f"release_digest: '{args.sha256}' is not a SHA-256")
+        if args.cited_in and args.sha256 not in Path(args.cited_in).read_text():
+            sys.exit(f"release_digest: {args.cited_in} does not give {args.sha256}")
+        kind, _, path = args.files[0].partition("=")
+        if kind not in DIGESTS or not path:
+            sys.exit(f"release_digest: '{args.files[0]}' is not def=PATH or gds=PATH")
+        if not Path(path).is_file():
+            sys.exit(f"release_digest: {path} is missing")
+        digest = DIGESTS[kind](path)
+        source = f" that {args.cited_in} gives" if args.cited_in else ""
+        if digest != args.sha256:
+            sys.exit(f"release_digest: {path} differs from the digest{source}: {digest}, wanted {args.sha256}")
+        print(f"release_digest: {path} has the digest{source}, {digest}")
+        return
 
     expected = {}
     if args.record:

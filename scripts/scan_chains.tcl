@@ -1,6 +1,7 @@
 # Scan chain trace
 
 set chain_count 8
+source [file join [file dirname [info script]] spare_list.tcl]
 
 # Check the inputs
 foreach name {SCAN_ODB SCAN_CHAINS} {
@@ -115,13 +116,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend rows "$chain $flops $latches $inversions"
 }
 
-# Require full scan
+# Require full scan; unused spare flip-flops are on no chain
 set left_out {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![info exists visited($inst)]} {
-        lappend left_out [$inst getName]
+        if {[unused_spare [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend left_out [$inst getName]
+        }
     }
 }
+puts "scan_chains: $spare_flops unused spare flip-flops left out, [dict size $::used_spares] spares listed as used"
 if {[llength $left_out] > 0} {
     puts "scan_chains: FAIL [llength $left_out] flops are on no chain, such as [lrange $left_out 0 4]"
     incr failures

@@ -8,5 +8,5 @@ mclk_period = "1250"
 
 [files]
 synth = "build/eco/synth/lce.v"
-def = "build/flow/results/asap7/lce/eco/6_final.def"
-gds = "build/flow/results/asap7/lce/eco/6_final.gds"
+def = "build/flow/results/asap7/lce/spare/6_final.def"
+gds = "build/flow/results/asap7/lce/spare/6_final.gds"

@@ -9,5 +9,5 @@ mclk_period = "1111"
 
 [files]
 synth = "build/eco/synth/lce.v"
-def = "build/flow/results/asap7/lce/eco/6_final.def"
-gds = "build/flow/results/asap7/lce/eco/6_final.gds"
+def = "build/flow/results/asap7/lce/spare/6_final.def"
+gds = "build/flow/results/asap7/lce/spare/6_final.gds"

@@ -74,30 +74,15 @@ scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
 
-# Bumps, a feed point on each M9 strap under the pad, written by flow/power_sources.tcl (make power-sources)
-# Release 1.2 is a functional ECO on release 1.1's routed database, which
-# the flow rebuilds first
+# Release 1.3 places spare cells into release 1.2.1's routed layout, which
+# the flow rebuilds first (release 1.2's functional ECO on release 1.1)
 [frozen]
-start = "build/flow/results/asap7/lce/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_line_count.*", "u_regs.snapshot_raw_lines*", "u_regs.snapshot_poisoned_lines*", "u_regs.status_raw_lines*",
-    "u_regs.status_poisoned_lines*", "u_regs.restart_*", "eco_clkbuf_leaf_*", "rebuffer1220", "remap3802",
-    "remap3803", "remap3804", "remap3805", "u_regs._187_", "u_regs._195_", "u_regs._196_", "u_regs._197_",
-    "u_regs._198_", "u_regs._199_", "u_regs._219_", "u_regs._220_", "u_regs._222_", "u_regs._223_", "u_regs._224_",
-    "u_regs._225_", "u_regs._227_", "u_regs._242_", "u_regs._243_", "u_regs._244_", "u_regs._245_", "u_regs._246_",
-    "u_regs._247_", "u_regs._250_", "u_regs._251_", "u_regs._252_", "u_ring_node._143_", "u_ring_node._144_",
-    "u_ring_node._145_", "u_ring_node._146_", "u_ring_node._147_", "u_ring_node._148_", "u_ring_node._149_",
-    "u_ring_node._152_", "u_ring_node._153_", "u_ring_node._154_", "u_ring_node._155_", "u_ring_node._156_",
-    "u_ring_node._157_", "u_ring_node._171_", "u_ring_node._172_", "u_ring_node._173_", "u_ring_node._174_",
-    "u_ring_node._175_", "u_ring_node._176_", "u_ring_node._178_", "u_ring_node._179_", "u_ring_node._180_",
-    "u_ring_node._181_", "u_ring_node._182_", "u_ring_node._183_", "u_ring_node._185_", "u_ring_node._186_",
-    "u_ring_node._187_", "u_ring_node._188_", "u_ring_node._189_", "u_ring_node._190_", "u_ring_node._191_",
-    "u_ring_node._192_", "u_ring_node._193_", "u_ring_node._194_", "u_ring_node._195_", "u_ring_node._197_",
-    "u_ring_node._198_", "u_ring_node._199_", "u_ring_node._201_", "u_ring_node._202_"
-]
-reason = "the added flip-flops are the line counters, their snapshot and rclk copies and the copy loop's restart wait (u_line_count, u_regs.snapshot_raw_lines, snapshot_poisoned_lines, status_raw_lines, status_poisoned_lines, restart_*), new sinks of the clock trees; the added clock cells are the leaf buffers of their own that those flip-flops hang on (eco_clkbuf_leaf_*), so that no existing leaf gains load; the removed cells are the old cones of the changed registers (the ring node's read path and the read select, the request and snapshot enables in u_regs), which nothing reads after the patch"
+start = "build/flow/results/asap7/lce/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the added cells are the spare cells of release 1.3, in clusters for later metal-only fixes (spare_<cluster>_<function><n>): every input is tied to its own cluster's tie cell, every output is unconnected, the flip-flops are on no clock tree and no scan chain, and each is dont_touch; no start cell is moved, resized or removed"
 
+# Bumps, a feed point on each M9 strap under the pad, written by flow/power_sources.tcl (make power-sources)
 [power]
 to_ns = "workload_end_ns"
 sources.VDD = [["M9", 17.5, 25.0], ["M9", 20.0, 25.0], ["M9", 22.5, 25.0], ["M9", 25.0, 25.0], ["M9", 27.5, 25.0], ["M9", 30.0, 25.0], ["M9", 32.5, 25.0], ["M9", 117.5, 25.0], ["M9", 120.0, 25.0], ["M9", 122.5, 25.0], ["M9", 125.0, 25.0], ["M9", 127.5, 25.0], ["M9", 130.0, 25.0], ["M9", 132.5, 25.0], ["M9", 67.5, 75.0], ["M9", 70.0, 75.0], ["M9", 72.5, 75.0], ["M9", 75.0, 75.0], ["M9", 77.5, 75.0], ["M9", 80.0, 75.0], ["M9", 82.5, 75.0], ["M9", 167.5, 75.0], ["M9", 170.0, 75.0], ["M9", 172.5, 75.0], ["M9", 175.0, 75.0], ["M9", 177.5, 75.0], ["M9", 180.0, 75.0], ["M9", 182.5, 75.0]]
