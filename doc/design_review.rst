@@ -226,3 +226,65 @@ fixed as below. Bench tests are named by the label that the bench prints as each
        rebuilt files differ.
      - the start stage, and ``make eco-start-fails``, which sees it reject a DEF with one line added
        (``r19-release-1.2``)
+
+Spare cells
+-----------
+
+The plan's section on spare cells was reviewed once, against the requirements, the plan and the sign-off command's
+help, working through ordinary operation, mode changes, the later metal-only fix and the budgets. The plan was fixed as
+below. The runs that cover each row are named; the rows that a later fix must show are covered only when that fix is
+made.
+
+.. list-table:: Spare cell findings
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - On a bare 20 um grid a grid square's centre is already 20 um from its nodes, and the macro pairs' channels,
+       about 50 um apart, fall between grid columns: a data register at mid-height in a channel is 24 to 29 um from the
+       nearest cluster, and the port registers above the macros farther.
+     - medium
+     - Clusters are placed for coverage within 25 um: a grid of about 20 um over the open area, one cluster in the port
+       band above each macro pair and one at mid-height in each pair's channel, and more wherever a register is beyond
+       the bound. Release 1.3 has 53 clusters: 42 grid points, 8 for the macro pairs and 3 added for coverage.
+     - the spare check's distance figure on the final layout, and its failing case with the clusters round one
+       register taken out (``make spare-check``, ``r21-release-1.3``)
+   * - P2
+     - A fix that uses a spare flip-flop as a register would leave it off every chain, against full scan in eight
+       chains; plain spare flip-flops can't be stitched later.
+     - medium
+     - Spare flip-flops are the function's scan flip-flop type (``SDFHx1``), every input tied. A fix that uses one
+       stitches it in metal into a chain of its own clock, keeps the chains within one flip-flop and runs the shift
+       simulation again. Unused spares stay off the chains and out of the chain checks, which read the list of used
+       spares.
+     - the chain checks on release 1.3 (``make check-floorplan``, ``make scan-shift`` and ``make scan-shift-fails`` on
+       the final layout), the chain trace's failing case with a spare flip-flop listed as used (``make spare-check``);
+       the chain check and the shift simulation of each later fix
+   * - P3
+     - All-RVT drive-1 and drive-2 spares can't make a fix in the paths that closed at 900 MHz with SLVT and sizing: one
+       RVT level and the detour to a cluster cost about 40 to 70 ps, and a metal-only fix can't resize or swap a cell.
+     - medium
+     - The clusters over the matcher, the parser and the rebuild also hold two SLVT inverters at drive 3, two SLVT
+       NAND2 at drive 2 and one SLVT AOI22. A fix is metal-only only if it times at both grades with the spares' real
+       positions.
+     - the spare check's count by threshold voltage and cluster (``r21-release-1.3``); both sign-offs of each later fix
+   * - P4
+     - The spare script holds every spare to tied inputs and an unconnected output, so it fails on the first fix that
+       uses one.
+     - low
+     - It reads a committed list of used spares (``eco/spares_used.txt``, empty in release 1.3) and judges only the
+       others; a spare on the list counts as a cell and a register of the function.
+     - the spare check on release 1.3 (``r21-release-1.3``) and on each later fix
+   * - P5
+     - Nothing ties a later metal-only fix to the base layers that were handed off: a rebuild with a changed tool could
+       place release 1.3 differently and the fix's frozen check would still pass against it.
+     - medium
+     - Release 1.3's run record commits the SHA-256 of its final DEF and GDS, and every later fix's start stage stops
+       unless the rebuild matches. Release 1.3's own start checks the value that run ``r20-release-1.2.1`` gives.
+     - the start stage of release 1.3 and ``make spare-start-fails``, which sees it reject a DEF with one cell moved by
+       a site (``r21-release-1.3``); the start stage of each later fix

@@ -603,6 +603,155 @@ The ECO (run ``r19-release-1.2``) added 600 cells and removed 68, and moved and 
 ``r20-release-1.2.1``) closes that row with the matcher's change listed below, on the same layout: both sign-offs
 pass.
 
+Spare cells for metal-only fixes (release 1.3)
+----------------------------------------------
+
+Release 1.2.1's layout holds no spare cells, so any later change to the function needs new cells and new base layers.
+Release 1.3 places spare cells into release 1.2.1's routed layout by a placement ECO of the same kind as release 1.2's.
+From release 1.3 on, the base layers are those of the layout that is handed off, and a later fix of a few gates changes
+only metal and via layers: it rewires spare cells and keeps every cell, fill included, where it is (``keep =
+["base_layers"]`` in that fix's own ``[frozen]`` table). The function, the RTL, the bench, the constraints, the limits,
+the outline, the pins, the grid and the clock trees do not change.
+
+Mix
+~~~
+
+The mix follows the cell functions that release 1.2.1's final netlist uses, taken by ``make spare-histogram`` from its
+final DEF. Control is every unit but the data path's five (``u_cmp_match``, ``u_cmp_size``, ``u_packer``,
+``u_dcp_parse`` and ``u_dcp_rebuild``); taps, fill and macros are left out.
+
+.. table:: Cell functions of release 1.2.1 (first 16 of control; ``make spare-histogram``)
+
+   ==========  =======  ======  ======  ======
+   Function    Control  Share   Block   Share
+   ==========  =======  ======  ======  ======
+   INV         6,543    25.8%   12,626  23.2%
+   SDFH        5,234    20.7%   9,950   18.3%
+   BUF         3,928    15.5%   3,928   7.2%
+   AO32        3,256    12.9%   9,869   18.2%
+   OA332       1,202    4.7%    2,490   4.6%
+   OAI22       923      3.6%    1,121   2.1%
+   AO21        856      3.4%    1,421   2.6%
+   TIEHI       514      2.0%    514     0.9%
+   AO332       375      1.5%    2,487   4.6%
+   OR2         360      1.4%    1,027   1.9%
+   AND2        277      1.1%    1,343   2.5%
+   OR3         202      0.8%    689     1.3%
+   AND5        182      0.7%    578     1.1%
+   AO221       172      0.7%    873     1.6%
+   AND4        156      0.6%    566     1.0%
+   NOR2        118      0.5%    424     0.8%
+   ==========  =======  ======  ======  ======
+
+Of 25,328 control cells, NAND2 makes 68 (0.3%) and NOR2 118 (0.5%), while AO32 makes 3,256 (12.9%) and AO21 856
+(3.4%): synthesis maps the control logic to AND-OR cells. The plan's starting mix is therefore changed in one place:
+one NAND2 and one NOR2 in place of two of each, and one AO32 and one AO21 in their stead. One of each two-input gate
+stays, since any function can be built from them. The two-input multiplexer of the starting mix is taken as AO22,
+which the netlist uses (no MUX2 is mapped). The flip-flops are ``SDFHx1``, which 9,447 of the function's 9,950
+registers are. ``eco/spare_mix.txt`` holds the mix; the insertion stage and the spare check both read it.
+
+.. table:: Spare cells of each cluster
+
+   =====================================  =====  =========================  =========
+   Cell                                   Count  Clusters                   Inputs
+   =====================================  =====  =========================  =========
+   ``INVx1`` and ``INVx2``, RVT           1 + 1  all                        tie-high
+   ``BUFx2``, RVT                         2      all                        tie-low
+   ``NAND2x1``, ``NOR2x1``, RVT           1, 1   all                        tie-high
+   ``AND2x2``, ``OR2x2``, RVT             1, 1   all                        tie-low
+   ``AOI22x1``, ``OAI22x1``, RVT          1, 1   all                        tie-high
+   ``XOR2x1``, ``AO22x1``, RVT            1, 1   all                        tie-low
+   ``AO32x1``, ``AO21x1``, RVT            1, 1   all                        tie-low
+   ``SDFHx1``, RVT                        2      all                        tie-low
+   ``TIELOx1``, ``TIEHIx1``, RVT          1, 1   all                        none
+   ``INVx3``, SLVT                        2      over matcher, parser,      tie-high
+                                                 rebuild
+   ``NAND2x2``, SLVT                      2      over matcher, parser,      tie-high
+                                                 rebuild
+   ``AOI22x1``, SLVT                      1      over matcher, parser,      tie-high
+                                                 rebuild
+   =====================================  =====  =========================  =========
+
+That is 18 cells in every cluster and 23 in those over the matcher, the parser and the rebuild, whose paths closed at
+900 MHz with SLVT and sizing (finding P3 of "Cattolica-LCE design review"). A cluster is over them when those three
+units hold more than half of the registers within 25 um of its point. Each input is tied so that the spare's output
+rests at 0: an inverting gate's inputs to 1, the others' to 0, and a flip-flop's data, scan input, scan enable and
+clock to 0.
+
+Placement for coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the function, port registers included, has a cluster within 25 um: the Manhattan distance from the
+register's origin to the mean of the cluster's cell origins (finding P1). The insertion stage puts a point on a grid of
+10 by 5 over the core (19.55 by 19.33 um) wherever the grid point is on a row and outside every macro and halo, one in
+the port band above each macro pair, halfway between the halo's top and the core's, and one at mid-height in each pair's
+channel. It then adds a point at the register farthest from every point, while one is over 22 um away, since the placed
+cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.3 that gives 53
+clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 16 hold the
+SLVT cells. There are 1,034 spare cells, 126.8 um\ :sup:`2`, 0.67% of the core's area and 1.9% of the placed cells; 80
+of them, 9.3 um\ :sup:`2`, are SLVT.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare is tied to its own cluster's tie cell of the value in the mix, one net per tie cell, and every
+output is unconnected. Unused spare flip-flops are on no scan chain and no clock tree, so the chains, the trees, the skew
+and the clock power stay as they are. Every spare is ``dont_touch`` in the database, so no later stage removes, sizes
+or buffers it. Spares are named ``spare_<cluster>_<function><n>``, clusters ``c00`` to ``c52`` from the south-west,
+row by row, and ``<n>`` is one digit counted over the cluster's cells of that function; one ``except`` entry,
+``spare_*``, covers them all.
+
+ECO stages
+~~~~~~~~~~
+
+#. Start (``make spare-start``). The flow rebuilds release 1.2.1's final database from committed sources (release
+   1.1's layout, the line counters' and the descending rows' patches), and the stage stops unless its final DEF has the
+   SHA-256 that run ``r20-release-1.2.1`` gives, ``3f219b42...`` (finding P5). ``make spare-start-fails`` sees it reject
+   a copy with one cell moved by a site.
+#. Insertion (``flow/spare_insert.tcl``). Every start cell is locked and the fill is taken out. The stage finds the
+   free sites of each row by querying the cells on it, and puts each spare, widest first, on the free place nearest
+   its cluster's point that leaves a site clear of every other cell. It creates the tie nets, sets ``dont_touch`` and
+   stops if a start cell moved or changed, or a register is beyond 25 um of the placed clusters.
+#. Routing (``flow/spare_route.tcl``). Incremental global and detailed routing of the 106 tie nets alone. The
+   detailed router may move other wires near the new pins; the spare check counts the nets whose wiring differs from
+   the start.
+#. Finish (``flow/spare_finish.tcl``, then the flow's final stage). The fill is made again, then extraction, the
+   final reports and GDS. ``make signoff`` then writes every hand-off view and the IR reports at both grades.
+
+Both sign-off configurations' ``[frozen]`` tables start from release 1.2.1's rebuilt final DEF and keep ``ports``,
+``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``logic``, with ``except = ["spare_*"]``.
+``cells_added`` is the spare count, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and
+``nets_rerouted`` goes in the run record.
+
+The spare check (``make spare-check``, in ``make signoff``) measures what the sign-off command does not: the spare
+count by function, threshold voltage and cluster against the mix, the largest distance from a register to its nearest
+cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.3) does not
+name, that each input is tied to its own cluster's tie cell of the mix's value, that each output is unconnected, and
+that its tie nets reach no port, clock net, chain or cell of the function (finding P4). It is seen to fail on a copy of
+the final DEF with one spare's input left floating, and on one with the clusters within 30 um of a register taken out.
+The chain checks (the floorplan check, the chain trace of the shift simulation and the views check) leave unused spares
+out by the same list, and the chain trace is seen to fail when the list names a spare flip-flop, which is then on no
+chain (finding P2).
+
+What a later metal-only fix must show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix is metal-only only if it shows all of the following, and its run record gives each:
+
+* Its start stage stops unless the rebuilt release 1.3 final DEF and GDS have the SHA-256 digests in release 1.3's run
+  record (``r21-release-1.3``), so that the metal is drawn on the released base layers; it is seen to fail once on a
+  changed DEF.
+* Timing at both grades and in both modes, with the spares' real positions and the wires to and from their clusters:
+  both sign-offs pass.
+* A used spare flip-flop joins the clock tree at the nearest leaf net of its clock, one more sink; the record gives that
+  leaf's skew and the FF hold of its registers before and after.
+* A used spare flip-flop joins a scan chain of its own clock in metal: the nearest link is broken, its scan enable and
+  scan input are connected, the chains stay within one flip-flop of each other (an ``rclk`` flip-flop only in chain 7's
+  ``rclk`` segment, after the lockup latch), and the scan shift simulation runs again.
+* Every spare that it uses is added to ``eco/spares_used.txt``, so that the spare check and the chain checks judge it
+  as a cell of the function.
+* Its ``[frozen]`` table keeps ``base_layers`` against release 1.3's final DEF.
+
 Changes after freeze
 --------------------
 
