@@ -62,6 +62,9 @@ spare-start-fails: $(SPARE_START_DEF)
 	@grep "differs from" $(SPARE_DIR)/start-fails/check.log
 	@echo "spare-start-fails: the start check rejects a DEF with one cell moved by a site, as it should"
 
+# Release 1.2.1's final DEF and database come with its GDS (eco/eco.mk)
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+
 # Layout stages, each from the database that the one before saved
 $(SPARE_RESULTS)/spare.sdc: constraints/lce_func.sdc
 	mkdir -p $(SPARE_RESULTS)
