@@ -250,3 +250,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +7.9 (FF)
      - 0
      - 0
+   * - ``r21-release-1.3``
+     - ``0fef95c``
+     - 1,034 spare cells placed into release 1.2.1's layout, sign-off at both grades, PASS, release 1.3 from a fresh
+       clone
+     - 55,400 (placed)
+     - 8,177
+     - 55.7%
+     - +33.1 (900 MHz), +172.1 (800 MHz)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
