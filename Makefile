@@ -27,9 +27,15 @@ $(error signoff/$(LAYOUT_GRADE).toml gives no mclk_period)
 endif
 export LCE_MCLK_PERIOD ?= $(LAYOUT_MCLK_PERIOD)
 
-# Design description of each grade: the released RTL's, with the grade's
-# mclk period, so that the bench's workload and the power and IR checks run
-# at that grade's clock (release_design, in eco/eco.mk)
+# Design description of each grade: lce's is design.json, and a faster
+# grade's is written from it with its own mclk period, so that the bench's
+# workload and the power and IR checks run at that grade's clock
+RELEASE_DESIGN = design.json
+release_design = $(if $(filter lce,$(1)),$(RELEASE_DESIGN),build/grades/$(1)/design.json)
+
+build/grades/%/design.json: $(RELEASE_DESIGN) signoff/%.toml scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $(RELEASE_DESIGN) mclk $$(echo "$(call grade_period,$*)" | awk '{ print $$1 / 1000 }') $@
 
 # Inputs of layout
 SYNTH_NETLIST ?= build/synth/lce.v
@@ -53,7 +59,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LCE_MACRO_LIB=$(CURDIR)/$(MACRO_LIB) \
 	$(PNR_MAKE_ARGS)
 
-include eco/eco.mk
 include eco/spare.mk
 
 .PHONY: floorplan place place-netlist cts route final early early-900 bench-900 check-floorplan check-floorplan-fails picture pins \
@@ -185,13 +190,12 @@ clean-flow:
 
 # Whole sign-off of the released layout at each grade, then the checks that
 # the sign-off command leaves to the project; every step runs even when one
-# before fails. The released layout is release 1.3's: spare cells placed
-# into release 1.2.1's, which is the functional ECO on release 1.1's
-# database; the flow rebuilds both first. The views and the IR reports
-# follow each grade's run; the other checks judge the layout, the netlist or
-# the chains, which are the same at both grades
-SIGNOFF_SCRIPTS = eco-start-fails eco-patch-check eco-snapshot-fails spare-start-fails spare-check reset-check scan-shift \
-	scan-shift-fails check-floorplan cell-mix freeze-utilization views eco-lef-pins view-ir
+# before fails. The released layout is the flow's, with the spare cells
+# placed into it. The views and the IR reports follow each grade's run; the
+# other checks judge the layout, the netlist or the chains, which are the
+# same at both grades
+SIGNOFF_SCRIPTS = snapshot-fails spare-check reset-check scan-shift scan-shift-fails check-floorplan cell-mix \
+	freeze-utilization views lef-pins view-ir
 SIGNOFF_ARGS ?=
 RELEASE_ARGS = SCAN_ODB=$(RELEASE_RESULTS)/6_final.odb SCAN_NETLIST=$(RELEASE_RESULTS)/6_final.v \
 	FLOORPLAN_CHECK_DEF=$(RELEASE_RESULTS)/6_final.def
@@ -219,3 +223,16 @@ signoff-scripts:
 	echo "signoff-scripts: $(words $(SIGNOFF_SCRIPTS)) passed, 0 failed"
 
 include scripts/views.mk
+
+# The abstract's pins must stay those that a top has placed: the PIN blocks
+# of release 1.3's LEF, as make view-lef writes it at that release's commit,
+# have this digest. The comparison must also tell a LEF with other pins apart
+LEF_PINS_SHA256 = e6b0f13c51c48d6445e904252a2e0f775bc9b14f647b958995ff2952974780f1
+
+.PHONY: lef-pins
+lef-pins: $(VIEWS_DIR)/lce.lef scripts/release_digest.py
+	python3 scripts/release_digest.py --sha256 $(LEF_PINS_SHA256) pins=$(VIEWS_DIR)/lce.lef
+	@if python3 scripts/release_digest.py --sha256 $(LEF_PINS_SHA256) pins=tests/cases/views_bad.lef > build/lef_pins_fails.log 2>&1; then \
+		echo "lef-pins: the comparison passed a LEF with other pins"; exit 1; fi
+	@grep "differs from the digest" build/lef_pins_fails.log
+	@echo "lef-pins: $$(grep -c '^  PIN ' $(VIEWS_DIR)/lce.lef) pins equal release 1.3's, and a LEF with other pins is told apart"

@@ -9,6 +9,7 @@
     "rtl/lce_tracker.sv",
     "rtl/lce_ring_node.sv",
     "rtl/lce_regs.sv",
+    "rtl/lce_line_count.sv",
     "rtl/lce_bist.sv",
     "rtl/lce_ingress.sv",
     "rtl/lce_egress.sv",

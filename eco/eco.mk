@@ -1,5 +1,10 @@
 # Release 1.2 by functional ECO on release 1.1's routed database
 #
+# The Makefile no longer includes this file. At the commit of release 1.3,
+# where the repository's RTL was still release 1.1's, it builds release
+# 1.2.1's layout, into which release 1.3 placed its spare cells; it stays
+# here with its patches and stage scripts for that build.
+#
 # The repository's RTL, bench and layout scripts are release 1.1's, and
 # build that database unchanged. The line counters come in as a patch to a
 # copy of the sources, whose synthesized netlist is compared register by

@@ -1,27 +1,19 @@
-# Release 1.3: spare cells placed into release 1.2.1's routed layout
+# Spare cells in the routed layout
 #
-# The stages below start from release 1.2.1's final database, as eco/eco.mk
-# rebuilds it, and run in a flow variant of their own. Clusters of spare
-# cells are placed for coverage of every register, created on free sites with
-# every start cell locked, their tie nets routed, and the fill made again.
-# The function, the RTL, the constraints and the clock trees do not change.
-
-ifeq ($(ECO_RESULTS),)
-$(error eco/spare.mk is included before eco/eco.mk)
-endif
+# The stages below start from the flow's final database and run in a flow
+# variant of their own. Clusters of spare cells are placed for coverage of
+# every register, created on free sites with every placed cell locked, their
+# tie nets routed, and the fill made again. The function, the constraints
+# and the clock trees do not change.
 
 SPARE_DIR = build/spare
 SPARE_RESULTS = $(FLOW_WORK)/results/asap7/lce/spare
 SPARE_REPORTS = $(FLOW_WORK)/reports/asap7/lce/spare
-SPARE_START_DEF = $(ECO_RESULTS)/6_final.def
+SPARE_START_DEF = $(FLOW_RESULTS)/6_final.def
 SPARE_MIX = eco/spare_mix.txt
 # Spares that a later fix has used; each one is then judged as a cell of the
 # function. Release 1.3 uses none
 export SPARE_USED = $(CURDIR)/eco/spares_used.txt
-
-# Release 1.2.1's final DEF, as run r20-release-1.2.1 records it
-SPARE_START_RECORD = runs/r20-release-1.2.1.rst
-SPARE_START_SHA256 = 3f219b423e7880293547b65a8853114ef334db834c1e189039d0f44d9edb07bc
 
 # Coverage: every register within 25 um of a cluster (Manhattan, cell origin
 # to the mean of the cluster's cell origins); clusters are added where a
@@ -32,38 +24,15 @@ SPARE_SETTINGS = SPARE_MIX=$(CURDIR)/$(SPARE_MIX) SPARE_GRID=20 SPARE_BOUND=25 S
 # The released layout is the spare layout from here on
 RELEASE_RESULTS = $(SPARE_RESULTS)
 
-SPARE_FLOW = $(FLOW) FLOW_VARIANT=spare SPARE_START_ODB=../eco/6_final.odb $(SPARE_SETTINGS)
+SPARE_FLOW = $(FLOW) FLOW_VARIANT=spare SPARE_START_ODB=../base/6_final.odb $(SPARE_SETTINGS)
 
 SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: spare-start spare-start-fails spare-insert spare-route spare-fill spare-final spare-check spare-histogram
+.PHONY: spare-insert spare-route spare-fill spare-final spare-check spare-histogram
 
-# Start: release 1.2.1's final DEF, rebuilt here, must be the released one
-spare-start: $(SPARE_DIR)/start.ok
-
-spare_start_check = python3 scripts/release_digest.py --sha256 $(SPARE_START_SHA256) --cited-in $(SPARE_START_RECORD) def=$(1)
-
-$(SPARE_DIR)/start.ok: $(SPARE_START_DEF) $(SPARE_START_RECORD) scripts/release_digest.py
-	mkdir -p $(SPARE_DIR)
-	$(call spare_start_check,$(SPARE_START_DEF))
-	touch $@
-
-# Show the start check failing on a DEF with one placement changed by a site
-spare-start-fails: $(SPARE_START_DEF)
-	@mkdir -p $(SPARE_DIR)/start-fails
-	@awk 'done || !/^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { print; next } \
-		{ match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 54 " "); print; done = 1 }' \
-		$(SPARE_START_DEF) > $(SPARE_DIR)/start-fails/6_final.def
-	@test "$$(diff $(SPARE_START_DEF) $(SPARE_DIR)/start-fails/6_final.def | grep -c '^>')" -eq 1 || \
-		{ echo "spare-start-fails: the changed DEF was not written"; exit 1; }
-	@if $(call spare_start_check,$(SPARE_DIR)/start-fails/6_final.def) > $(SPARE_DIR)/start-fails/check.log 2>&1; then \
-		echo "spare-start-fails: the start check passed a changed DEF"; exit 1; fi
-	@grep "differs from" $(SPARE_DIR)/start-fails/check.log
-	@echo "spare-start-fails: the start check rejects a DEF with one cell moved by a site, as it should"
-
-# Release 1.2.1's final DEF and database come with its GDS (eco/eco.mk)
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
+# The flow's final DEF and database come with its GDS
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
 
 # Layout stages, each from the database that the one before saved
 $(SPARE_RESULTS)/spare.sdc: constraints/lce_func.sdc
@@ -75,7 +44,7 @@ spare-route: $(SPARE_RESULTS)/s2_route.odb
 spare-fill: $(SPARE_RESULTS)/5_route.odb
 spare-final: $(SPARE_RESULTS)/6_final.gds
 
-$(SPARE_RESULTS)/s1_insert.odb: $(SPARE_DIR)/start.ok $(ECO_RESULTS)/6_final.odb flow/spare_insert.tcl $(SPARE_MIX) \
+$(SPARE_RESULTS)/s1_insert.odb: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb flow/spare_insert.tcl $(SPARE_MIX) \
 		$(SPARE_RESULTS)/spare.sdc
 	rm -f $@
 	$(SPARE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_insert.tcl RUN_LOG_NAME_STEM=s1_insert
@@ -97,7 +66,7 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/5_route.odb flow/final_layers.tcl
 
 $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.v: $(SPARE_RESULTS)/6_final.gds
 
-# Cell functions of release 1.2.1's final layout, from which the mix is set
+# Cell functions of the layout before the spares, from which the mix is set
 spare-histogram: $(SPARE_START_DEF)
 	python3 scripts/spares.py histogram --def $(SPARE_START_DEF) --rows 30
 

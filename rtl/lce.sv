@@ -81,6 +81,8 @@ module lce #(
   logic         reg_write;
   logic [15:0]  reg_write_data;
   logic [15:0]  reg_read_data;
+  logic [15:0]  raw_lines;
+  logic [15:0]  poisoned_lines;
 
   // Unit idle flags
   logic         wr_ingress_idle;
@@ -641,7 +643,23 @@ module lce #(
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .bist_fail_mask(bist_fail_mask)
+    .bist_fail_mask(bist_fail_mask),
+    .raw_lines(raw_lines),
+    .poisoned_lines(poisoned_lines)
+  );
+
+  // Lines counted at the ports for RAW_LINES and POISONED_LINES
+  lce_line_count u_line_count (
+    .clk(mclk),
+    .rst(mrst),
+    .mw_valid(mw_valid),
+    .mw_ready(mw_ready),
+    .mw_beats(mw_beats),
+    .hr_valid(hr_valid),
+    .hr_ready(hr_ready),
+    .hr_poison(hr_poison),
+    .raw_lines(raw_lines),
+    .poisoned_lines(poisoned_lines)
   );
 
 endmodule

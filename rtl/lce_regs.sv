@@ -19,12 +19,23 @@ module lce_regs (
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
-  input  logic [7:0]  bist_fail_mask
+  input  logic [7:0]  bist_fail_mask,
+  input  logic [15:0] raw_lines,
+  input  logic [15:0] poisoned_lines
 );
 
   localparam logic [7:0] ADDRESS_CTRL = 8'h00;
   localparam logic [7:0] ADDRESS_BIST = 8'h01;
+  localparam logic [7:0] ADDRESS_RAW_LINES = 8'h02;
+  localparam logic [7:0] ADDRESS_POISONED_LINES = 8'h03;
   localparam logic [1:0] LIMIT_DEFAULT = 2'd2;
+
+  // mclk cycles that the loop waits after mrst before it takes a snapshot or raises the request.
+  // mrst drops the request at once, and rclk has stopped capturing once its synchronizer
+  // shows the request low: at most three rclk edges later, then one more for the acknowledge
+  // to fall. 40 cycles at 900 MHz are 44 ns, five and a half 8 ns rclk periods; the
+  // acknowledge's own synchronizer is then waited for by the loop as before.
+  localparam int RESTART_WAIT = 40;
 
   // Ring clock registers
   logic [1:0] ctrl_limit;
@@ -39,6 +50,8 @@ module lce_regs (
   logic       status_done;
   logic       status_fail;
   logic [7:0] status_mask;
+  logic [15:0] status_raw_lines;
+  logic [15:0] status_poisoned_lines;
   logic       req_sync;
   logic       capture;
   logic       busy_read;
@@ -51,6 +64,11 @@ module lce_regs (
   logic       snapshot_done;
   logic       snapshot_fail;
   logic [7:0] snapshot_mask;
+  logic [15:0] snapshot_raw_lines;
+  logic [15:0] snapshot_poisoned_lines;
+  logic [5:0] restart_count;
+  logic       restart_done;
+  logic       copy_idle;
 
   // Bring the request to the ring clock
   lce_sync #(.WIDTH(1)) u_req_sync (
@@ -68,6 +86,8 @@ module lce_regs (
     case (reg_address)
       ADDRESS_CTRL: reg_read_data = {14'd0, ctrl_limit};
       ADDRESS_BIST: reg_read_data = {status_mask, 5'd0, status_fail, status_done, busy_read};
+      ADDRESS_RAW_LINES: reg_read_data = status_raw_lines;
+      ADDRESS_POISONED_LINES: reg_read_data = status_poisoned_lines;
       default: reg_read_data = 16'd0;
     endcase
   end
@@ -84,6 +104,8 @@ module lce_regs (
       status_done <= 1'b0;
       status_fail <= 1'b0;
       status_mask <= '0;
+      status_raw_lines <= '0;
+      status_poisoned_lines <= '0;
     end else begin
       if (reg_write && reg_address == ADDRESS_CTRL) begin
         ctrl_limit <= reg_write_data[1:0];
@@ -100,12 +122,14 @@ module lce_regs (
         end
       end
 
-      // Skip the first status after reset, since it was taken before the lane cleared it
+      // Skip the first status and counts after reset, since they were taken before the reset ended
       if (capture && !fresh) begin
         status_busy <= snapshot_busy;
         status_done <= snapshot_done;
         status_fail <= snapshot_fail;
         status_mask <= snapshot_mask;
+        status_raw_lines <= snapshot_raw_lines;
+        status_poisoned_lines <= snapshot_poisoned_lines;
       end
     end
   end
@@ -127,6 +151,23 @@ module lce_regs (
     .sync_out(ack_sync)
   );
 
+  // Wait after mrst until rclk can no longer capture
+  // mrst may be shorter than one rclk period, so rclk can still see an earlier request high
+  // after the reset has ended. Until the wait is over, the request stays low and the snapshot
+  // unchanged.
+  always_ff @(posedge mclk) begin
+    if (mrst) begin
+      restart_count <= '0;
+      restart_done <= 1'b0;
+    end else if (!restart_done) begin
+      restart_count <= restart_count + 6'd1;
+      restart_done <= restart_count == 6'(RESTART_WAIT - 1);
+    end
+  end
+
+  // Start a round only with the request and its acknowledge both low
+  assign copy_idle = restart_done && !req && !ack_sync;
+
   // Request a copy, take it on acknowledge, and repeat
   // Reset leaves the request low, which is the state that waits for the acknowledge to fall
   always_ff @(posedge mclk) begin
@@ -139,7 +180,7 @@ module lce_regs (
     end else begin
       bist_start <= 1'b0;
       bist_status_clear <= 1'b0;
-      if (!req && !ack_sync) begin
+      if (copy_idle) begin
         req <= 1'b1;
       end
       if (req && ack_sync) begin
@@ -152,14 +193,25 @@ module lce_regs (
     end
   end
 
-  // Take the status as the request rises and hold it while high
-  // It has no reset, so that a lane reset never changes it while the ring clock may be taking it
+  // Take the status and counts as the request rises and hold them while high
+  // They have no reset, so that a lane reset never changes them while the ring clock may be
+  // taking them; after mrst they stay unchanged until the wait is over.
   always_ff @(posedge mclk) begin
-    if (!mrst && !req && !ack_sync) begin
+    if (!mrst && copy_idle) begin
       snapshot_busy <= bist_busy;
       snapshot_done <= bist_done;
       snapshot_fail <= bist_fail;
       snapshot_mask <= bist_fail_mask;
+      snapshot_raw_lines <= raw_lines;
+      snapshot_poisoned_lines <= poisoned_lines;
+    end
+  end
+
+  // Check that the snapshot never loads while rclk can still capture it
+  // After rrst the first capture is skipped, so until then a request left in the synchronizer does no harm.
+  always_ff @(posedge mclk) begin
+    if (!mrst && copy_idle) begin
+      assert (fresh || !(req_sync || u_req_sync.first_stage));
     end
   end
 

@@ -25,6 +25,29 @@ proc need_file {path what} {
     }
 }
 
+# Read the sums that the netlist mode writes; lines starting with # are comments
+proc read_area {area_file} {
+    need_file $area_file "netlist area"
+    set channel [open $area_file r]
+    set sums [dict create]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        if {![regexp {^(\w+) ([0-9.]+)$} $line -> name value]} {
+            fail "unparsed line in $area_file: '$line'"
+        }
+        dict set sums $name $value
+    }
+    close $channel
+    foreach name {cells cell_area macros macro_area} {
+        if {![dict exists $sums $name]} {
+            fail "$area_file gives no $name"
+        }
+    }
+    return $sums
+}
+
 proc platform_lefs {} {
     set folder [file join $::env(FLOW_HOME) platforms asap7 lef]
     set lefs [list [file join $folder asap7_tech_1x_201209.lef]]
@@ -209,23 +232,7 @@ switch -- $mode {
     }
 
     freeze {
-        # Read the netlist's sums
-        set area_file [setting CELL_MIX_AREA]
-        need_file $area_file "netlist area"
-        set channel [open $area_file r]
-        set netlist [dict create]
-        foreach line [split [string trim [read $channel]] "\n"] {
-            if {![regexp {^(\w+) ([0-9.]+)$} $line -> name value]} {
-                fail "unparsed line in $area_file: '$line'"
-            }
-            dict set netlist $name $value
-        }
-        close $channel
-        foreach name {cells cell_area macros macro_area} {
-            if {![dict exists $netlist $name]} {
-                fail "$area_file gives no $name"
-            }
-        }
+        set netlist [read_area [setting CELL_MIX_AREA]]
 
         # Only the taps and the core come from the floorplan; its cells are
         # already scan-swapped and tied off, so their area is not the RTL's
@@ -236,13 +243,22 @@ switch -- $mode {
         set core [core_area $block]
         set used [expr {[dict get $netlist cell_area] + [dict get $netlist macro_area] + $tap_area}]
         set utilization [expr {100.0 * $used / $core}]
-        report $report_file [list \
-            [format "netlist cells %d, %.1f um2" [dict get $netlist cells] [dict get $netlist cell_area]] \
+        set lines [list \
+            [format "netlist at RTL freeze cells %d, %.1f um2" [dict get $netlist cells] [dict get $netlist cell_area]] \
             [format "macros %d, %.1f um2" [dict get $netlist macros] [dict get $netlist macro_area]] \
             [format "floorplan taps %d, %.1f um2" $taps $tap_area] \
             [format "core %.1f um2" $core] \
             [format "utilization at RTL freeze %.2f%%, target %.0f%% within %.1f" \
                 $utilization $freeze_target $freeze_tolerance]]
+
+        # Give the netlist being laid out on the same floorplan, for information
+        if {[info exists ::env(CELL_MIX_RELEASED_AREA)]} {
+            set released [read_area [setting CELL_MIX_RELEASED_AREA]]
+            set released_used [expr {[dict get $released cell_area] + [dict get $released macro_area] + $tap_area}]
+            lappend lines [format "netlist laid out cells %d, %.1f um2, utilization %.2f%% on the same floorplan" \
+                [dict get $released cells] [dict get $released cell_area] [expr {100.0 * $released_used / $core}]]
+        }
+        report $report_file $lines
         if {abs($utilization - $freeze_target) > $freeze_tolerance} {
             fail [format "utilization at RTL freeze %.2f%% lies outside %.1f to %.1f%%" $utilization \
                 [expr {$freeze_target - $freeze_tolerance}] [expr {$freeze_target + $freeze_tolerance}]]

@@ -3,7 +3,8 @@
 
 A DEF is taken byte for byte. A GDS stores the time at which it was written
 in its library and structure headers, so its digest is taken with those
-dates set to zero; everything else counts.
+dates set to zero; everything else counts. For the pins of a LEF abstract
+only its PIN blocks count, so that the obstructions may change.
 """
 import argparse
 import hashlib
@@ -41,10 +42,25 @@ def gds_digest(path):
     return hashlib.sha256(data).hexdigest()
 
 
-DIGESTS = {"def": def_digest, "gds": gds_digest}
+def pins_digest(path):
+    blocks = []
+    keep = False
+    for line in Path(path).read_text().splitlines(keepends=True):
+        if line.startswith("  PIN "):
+            keep = True
+        if keep:
+            blocks.append(line)
+        if keep and line.startswith("  END "):
+            keep = False
+    if not blocks:
+        sys.exit(f"release_digest: {path} has no PIN block")
+    return hashlib.sha256("".join(blocks).encode()).hexdigest()
+
+
+DIGESTS = {"def": def_digest, "gds": gds_digest, "pins": pins_digest}
 
 # Lines of the run record's digest table: "    SHA256  KIND  FILE"
-RECORD_LINE = re.compile(r"^\s+([0-9a-f]{64})\s+(def|gds)\s+(\S+)\s*$")
+RECORD_LINE = re.compile(r"^\s+([0-9a-f]{64})\s+(def|gds|pins)\s+(\S+)\s*$")
 
 
 def main():
@@ -52,7 +68,7 @@ def main():
     parser.add_argument("--record", help="run record whose digest table the files must match")
     parser.add_argument("--sha256", help="digest that the one file given must have, in place of a record's table")
     parser.add_argument("--cited-in", help="run record that must give the --sha256 digest")
-    parser.add_argument("files", nargs="+", help="KIND=PATH, with KIND def or gds")
+    parser.add_argument("files", nargs="+", help="KIND=PATH, with KIND def, gds or pins (a LEF)")
     args = parser.parse_args()
 
     if args.sha256:
@@ -64,7 +80,7 @@ def main():
             sys.exit(f"release_digest: {args.cited_in} does not give {args.sha256}")
         kind, _, path = args.files[0].partition("=")
         if kind not in DIGESTS or not path:
-            sys.exit(f"release_digest: '{args.files[0]}' is not def=PATH or gds=PATH")
+            sys.exit(f"release_digest: '{args.files[0]}' is not def=PATH, gds=PATH or pins=PATH")
         if not Path(path).is_file():
             sys.exit(f"release_digest: {path} is missing")
         digest = DIGESTS[kind](path)
@@ -87,7 +103,7 @@ def main():
     for item in args.files:
         kind, _, path = item.partition("=")
         if kind not in DIGESTS or not path:
-            sys.exit(f"release_digest: '{item}' is not def=PATH or gds=PATH")
+            sys.exit(f"release_digest: '{item}' is not def=PATH, gds=PATH or pins=PATH")
         if not Path(path).is_file():
             sys.exit(f"release_digest: {path} is missing")
         digest = DIGESTS[kind](path)

@@ -250,8 +250,14 @@ $(CELL_MIX_DIR)/netlist_area.txt: $(SYNTH_NETLIST) scripts/cell_mix.tcl
 	CELL_MIX_MODE=netlist CELL_MIX_NETLIST=$(SYNTH_NETLIST) CELL_MIX_AREA=$@ \
 		$(PNR_EXE) -exit -no_splash scripts/cell_mix.tcl || { rm -f $@; exit 1; }
 
-freeze-utilization: $(CELL_MIX_DIR)/netlist_area.txt $(FLOORPLAN_DB)
-	CELL_MIX_MODE=freeze CELL_MIX_LAYOUT=$(FLOORPLAN_DB) CELL_MIX_AREA=$< CELL_MIX_REPORT=$(CELL_MIX_DIR)/freeze.txt \
+# The target holds at RTL freeze, so the frozen netlist's sums stand in
+# flow/freeze_area.txt; the netlist of the RTL as it is now is reported beside
+# them on the same floorplan
+FREEZE_AREA = flow/freeze_area.txt
+
+freeze-utilization: $(FREEZE_AREA) $(CELL_MIX_DIR)/netlist_area.txt $(FLOORPLAN_DB)
+	CELL_MIX_MODE=freeze CELL_MIX_LAYOUT=$(FLOORPLAN_DB) CELL_MIX_AREA=$(FREEZE_AREA) \
+		CELL_MIX_RELEASED_AREA=$(CELL_MIX_DIR)/netlist_area.txt CELL_MIX_REPORT=$(CELL_MIX_DIR)/freeze.txt \
 		$(PNR_EXE) -exit -no_splash scripts/cell_mix.tcl
 
 # Show both checks failing on a small layout that is two thirds SLVT, and

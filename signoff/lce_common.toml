@@ -74,13 +74,12 @@ scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "register copy from rclk, loaded only when the synchronized request is high and the acknowledge low, then held; mclk loads it only when its synchronized acknowledge is high"
 
-# Release 1.3 places spare cells into release 1.2.1's routed layout, which
-# the flow rebuilds first (release 1.2's functional ECO on release 1.1)
+# Spare cells are placed into the flow's routed layout by stages of their own
 [frozen]
-start = "build/flow/results/asap7/lce/eco/6_final.def"
+start = "build/flow/results/asap7/lce/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
-reason = "the added cells are the spare cells of release 1.3, in clusters for later metal-only fixes (spare_<cluster>_<function><n>): every input is tied to its own cluster's tie cell, every output is unconnected, the flip-flops are on no clock tree and no scan chain, and each is dont_touch; no start cell is moved, resized or removed"
+reason = "the added cells are the spare cells, in clusters for later metal-only fixes (spare_<cluster>_<function><n>): every input is tied to its own cluster's tie cell, every output is unconnected, the flip-flops are on no clock tree and no scan chain, and each is dont_touch; no start cell is moved, resized or removed"
 
 # Bumps, a feed point on each M9 strap under the pad, written by flow/power_sources.tcl (make power-sources)
 [power]

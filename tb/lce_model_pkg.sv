@@ -385,4 +385,86 @@ package lce_model_pkg;
     end
   endfunction
 
+  // Line counters as the ring reads them
+  // The lane copies its counters to the ring clock once a round of the request loop, so a read can return any value
+  // that a counter held within a window of time. Each value is therefore kept with the time from which the counter
+  // held it, and values older than the window are dropped.
+  class line_counts;
+    realtime change_times[$];
+    logic [15:0] raw_values[$];
+    logic [15:0] poisoned_values[$];
+    logic [15:0] raw;
+    logic [15:0] poisoned;
+
+    function new();
+      raw = '0;
+      poisoned = '0;
+      keep(0.0);
+    endfunction
+
+    // Note the values from a time on, in time order
+    function void keep(input realtime from);
+      int position;
+
+      position = change_times.size();
+      while (position > 0 && change_times[position-1] > from) begin
+        position--;
+      end
+      change_times.insert(position, from);
+      raw_values.insert(position, raw);
+      poisoned_values.insert(position, poisoned);
+    endfunction
+
+    // Count a line at its last beat, modulo 2^16
+    function void count(input realtime from, input logic raw_line, input logic poisoned_line);
+      if (raw_line) begin
+        raw = raw + 16'd1;
+      end
+      if (poisoned_line) begin
+        poisoned = poisoned + 16'd1;
+      end
+      if (raw_line || poisoned_line) begin
+        keep(from);
+      end
+    endfunction
+
+    // Clear both counters, as mclk reset does
+    function void clear(input realtime from);
+      raw = '0;
+      poisoned = '0;
+      keep(from);
+    endfunction
+
+    // Drop values that ended before a time
+    function void forget(input realtime cut);
+      while (change_times.size() > 1 && change_times[1] <= cut) begin
+        void'(change_times.pop_front());
+        void'(raw_values.pop_front());
+        void'(poisoned_values.pop_front());
+      end
+    endfunction
+
+    // Latest time up to high at which a counter held a value in [low, high), or -1 if it never did
+    function realtime held(input logic poisoned_counter, input logic [15:0] value, input realtime low,
+                           input realtime high);
+      realtime ending;
+      int position;
+
+      ending = high;
+      for (position = change_times.size() - 1; position >= 0; position--) begin
+        if (change_times[position] < ending && ending > low
+            && (poisoned_counter ? poisoned_values[position] : raw_values[position]) == value) begin
+          return (ending < high) ? ending : high;
+        end
+        if (change_times[position] < ending) begin
+          ending = change_times[position];
+        end
+        if (ending <= low) begin
+          break;
+        end
+      end
+      return -1.0;
+    endfunction
+  endclass
+
 endpackage

@@ -47,3 +47,50 @@ mutant-proof:
 	done; \
 	echo "mutant-proof: $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Proof of the restart wait's surviving mutant
+
+# Proof that control mutant 111 of the mutation check, bit 1 of
+# u_regs.restart_count inverted at the register's output, changes no
+# output: the count then runs through each group of four in another order
+# but reaches 39 at the same edge. The registers as written are compared
+# with the mutant over any inputs on both clocks, and with a copy whose
+# wait ends one cycle early, which must fail
+RESTART_PROOF_DIR = build/restart-mutant-proof
+restart_mutant = sed -e 's/^module lce_regs (/module lce_regs_mutant (/' \
+	-e "s/^      restart_count <= restart_count + 6'd1;/      restart_count <= (restart_count ^ 6'd2) + 6'd1;/" \
+	-e "s/^      restart_done <= restart_count == 6'(RESTART_WAIT - 1);/      restart_done <= (restart_count ^ 6'd2) == 6'(RESTART_WAIT - 1);/" \
+	rtl/lce_regs.sv
+restart_early = sed -e 's/^module lce_regs (/module lce_regs_mutant (/' \
+	-e "s/^      restart_done <= restart_count == 6'(RESTART_WAIT - 1);/      restart_done <= restart_count == 6'(RESTART_WAIT - 2);/" \
+	rtl/lce_regs.sv
+
+.PHONY: restart-mutant-proof
+restart-mutant-proof: rtl/lce_regs.sv rtl/lce_sync.sv tests/formal/restart_miter.sv tests/formal/restart_wait.sby
+	@command -v sby >/dev/null || { echo "restart-mutant-proof: sby not found"; exit 1; }
+	@rm -rf $(RESTART_PROOF_DIR)
+	@for case in mutant:PASS early:FAIL; do \
+		name=$${case%%:*}; expected=$${case#*:}; folder=$(RESTART_PROOF_DIR)/$$name; \
+		mkdir -p $$folder/formal; \
+		cp rtl/lce_sync.sv rtl/lce_regs.sv $$folder/; \
+		cp tests/formal/restart_miter.sv $$folder/formal/; \
+		cp tests/formal/restart_wait.sby $$folder/; \
+		if [ $$name = mutant ]; then $(restart_mutant) > $$folder/lce_regs_mutant.sv; \
+		else $(restart_early) > $$folder/lce_regs_mutant.sv; fi; \
+		test "$$(diff $$folder/lce_regs.sv $$folder/lce_regs_mutant.sv | grep -c '^>')" -ge 2 || \
+			{ echo "restart-mutant-proof: the $$name copy was not written"; exit 1; }; \
+	done
+	@failed=0; \
+	for case in mutant:PASS early:FAIL; do \
+		name=$${case%%:*}; expected=$${case#*:}; folder=$(RESTART_PROOF_DIR)/$$name; \
+		echo "restart-mutant-proof: registers against the $$name copy, expecting $$expected"; \
+		(cd $$folder && sby -f restart_wait.sby > restart_wait.log 2>&1); \
+		if grep -q "DONE ($$expected, rc=" $$folder/restart_wait.log; then \
+			echo "restart-mutant-proof: the $$name copy ended $$expected, as it should"; \
+		else \
+			echo "restart-mutant-proof: the $$name copy did not end $$expected, see $$folder/restart_wait.log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "restart-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
