@@ -191,6 +191,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$flop findITerm SI] connect $previous
         set previous [output_net $flop QN]
     }
+    set parts [list $order]
 
     # Hold the mclk half's last bit for half a cycle before rclk takes it
     if {$chain == $chain_count - 1 && [llength $rclk_order] > 0} {
@@ -205,6 +206,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set previous [output_net $flop QN]
         }
         set order [concat $order $rclk_order]
+        lappend parts $rclk_order
     }
 
     # Move scan_out onto the last QN, and drop what tied it low
@@ -229,25 +231,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Drive the chain's SE pins through its own branch of buffers
     # The nets take names apart from their buffers, since a net named like
-    # an instance spoils the reading of extracted parasitics
+    # an instance spoils the reading of extracted parasitics. Segments are cut
+    # in each clock's part of the chain alone, because the rclk part lies by
+    # the ring, far from where the mclk part ends.
     lassign [centre [lindex $order [expr {[llength $order] / 2}]]] x y
     set trunk [new_cell $trunk_master scan_enable_chain_$chain $x $y]
     [$trunk findITerm A] connect $scan_enable
     set branch [odb::dbNet_create $block scan_enable_chain_${chain}_net]
     [$trunk findITerm Y] connect $branch
     set segment 0
-    for {set start 0} {$start < [llength $order]} {incr start $segment_size} {
-        set members [lrange $order $start [expr {$start + $segment_size - 1}]]
-        lassign [centre [lindex $members [expr {[llength $members] / 2}]]] x y
-        set name scan_enable_${chain}_$segment
-        set buffer [new_cell $segment_master $name $x $y]
-        [$buffer findITerm A] connect $branch
-        set leaf [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm Y] connect $leaf
-        foreach flop $members {
-            [$flop findITerm SE] connect $leaf
+    foreach part $parts {
+        for {set start 0} {$start < [llength $part]} {incr start $segment_size} {
+            set members [lrange $part $start [expr {$start + $segment_size - 1}]]
+            lassign [centre [lindex $members [expr {[llength $members] / 2}]]] x y
+            set name scan_enable_${chain}_$segment
+            set buffer [new_cell $segment_master $name $x $y]
+            [$buffer findITerm A] connect $branch
+            set leaf [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm Y] connect $leaf
+            foreach flop $members {
+                [$flop findITerm SE] connect $leaf
+            }
+            incr segment
         }
-        incr segment
     }
     puts "scan_stitch: chain $chain holds [llength $order] flops[expr {$lockup != "" ? ", the last [llength $rclk_order] on rclk behind a lockup latch" : ""}]"
 }
