@@ -143,10 +143,15 @@ one write and one read every cycle. A read address is sampled at the clock edge 
 cycle.
 
 The tracker keeps, for each buffer, a write pointer, a read pointer, a count of reserved slots and the descriptor of
-every line (tag and beats, and a poison bit for each beat in the rebuilt-read buffer). A producer reserves a slot before
-it writes the line's first beat, so a line that has started is never stalled for space. A consumer may read a beat in
-the cycle after it was written, so lines pass through the compressed-read and rebuilt-read buffers without waiting for
-their last beat.
+every line (tag and beats, and a poison bit for each beat in the rebuilt-read buffer). The matcher and the parser
+reserve a slot of their output buffer before they write a line's first beat. An ingress reserves its slot only when the
+line's first beat reaches the head of its input stage, so it admits a new line only when the tracker's registered count
+of reserved slots, the lines that hold no slot yet and the new line fit in the 32 slots. The lines without a slot are
+the first beats in the input stage, the one taken in this cycle and one that the port may take in this cycle, since
+ready is registered and the port's valid is seen a cycle later. A started line therefore never waits for space. Near a
+full buffer a line can see ready low for one cycle after its first beat, because it was admitted before that beat was
+seen. A consumer may read a beat in the cycle after it was written, so lines pass through the compressed-read and
+rebuilt-read buffers without waiting for their last beat.
 
 At full rate every buffer port is busy, so no line may be read twice. For this reason the write direction decides raw
 or packed before the first packed beat is written. ``lce_cmp_size`` holds the line's four groups (512 bits of words and

@@ -97,6 +97,7 @@ module lce #(
 
   // Uncompressed-write buffer
   logic         uwb_alloc_ok;
+  logic [5:0]   uwb_reserved;
   logic         uwb_alloc;
   logic         uwb_wr_en;
   logic [127:0] uwb_wr_data;
@@ -141,6 +142,7 @@ module lce #(
 
   // Compressed-read buffer
   logic         crb_alloc_ok;
+  logic [5:0]   crb_reserved;
   logic         crb_alloc;
   logic         crb_wr_en;
   logic [127:0] crb_wr_data;
@@ -246,6 +248,7 @@ module lce #(
     .in_tag(hw_tag),
     .in_beats(hw_beats),
     .buffer_alloc_ok(uwb_alloc_ok),
+    .buffer_reserved(uwb_reserved),
     .buffer_alloc(uwb_alloc),
     .buffer_wr_en(uwb_wr_en),
     .buffer_wr_data(uwb_wr_data),
@@ -354,6 +357,7 @@ module lce #(
     .in_tag(mr_tag),
     .in_beats(mr_beats),
     .buffer_alloc_ok(crb_alloc_ok),
+    .buffer_reserved(crb_reserved),
     .buffer_alloc(crb_alloc),
     .buffer_wr_en(crb_wr_en),
     .buffer_wr_data(crb_wr_data),
@@ -426,6 +430,7 @@ module lce #(
     .clk(mclk),
     .rst(mrst),
     .uwb_alloc_ok(uwb_alloc_ok),
+    .uwb_reserved(uwb_reserved),
     .uwb_alloc(uwb_alloc),
     .uwb_wr_en(uwb_wr_en),
     .uwb_wr_first(uwb_wr_first),
@@ -462,6 +467,7 @@ module lce #(
     .pwb_raddr(pwb_raddr),
     .pwb_empty(pwb_empty),
     .crb_alloc_ok(crb_alloc_ok),
+    .crb_reserved(crb_reserved),
     .crb_alloc(crb_alloc),
     .crb_wr_en(crb_wr_en),
     .crb_wr_first(crb_wr_first),

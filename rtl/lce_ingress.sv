@@ -12,6 +12,7 @@ module lce_ingress (
   input  logic [1:0]   in_beats,
 
   input  logic         buffer_alloc_ok,
+  input  logic [5:0]   buffer_reserved,
   output logic         buffer_alloc,
   output logic         buffer_wr_en,
   output logic [127:0] buffer_wr_data,
@@ -51,6 +52,8 @@ module lce_ingress (
   logic             pop;
   logic [2:0]       future;
   logic             space_ok;
+  logic [2:0]       unreserved;
+  logic             slot_free;
   logic             line_allowed;
   logic             continuing;
 
@@ -153,7 +156,14 @@ module lce_ingress (
   // The beat of the current cycle is still unknown, so space is counted as if it arrives.
   assign future = 3'(occupancy) + 3'(taken) - 3'(pop) + 3'(in_ready);
   assign space_ok = future <= 3'd2;
-  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok;
+
+  // Count the lines that hold no slot yet
+  // A slot is reserved only when a line's first beat reaches the head of the stage, so the first beats in the
+  // stage, the one taken now and one that the port may take in this cycle are all counted against the free slots.
+  assign unreserved = 3'(stage_valid[0] & stage_first[0]) + 3'(stage_valid[1] & stage_first[1])
+    + 3'(stage_valid[2] & stage_first[2]) + 3'(taken & port_first) + 3'(in_ready & (remaining_next == 2'd0));
+  assign slot_free = 6'(buffer_reserved) + 6'(unreserved) < 6'd32;
+  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok & slot_free;
   assign continuing = (remaining_next >= 2'd2) | ((remaining_next == 2'd1) & ~in_ready);
 
   always_ff @(posedge clk) begin
@@ -170,6 +180,13 @@ module lce_ingress (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(taken && insert == 2'd3));
+    end
+  end
+
+  // Check that a started line never waits for a slot
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(stage_valid[0] && stage_first[0] && !buffer_alloc_ok));
     end
   end
 

@@ -6,6 +6,7 @@ module lce_tracker (
 
   // Uncompressed-write buffer
   output logic         uwb_alloc_ok,
+  output logic [5:0]   uwb_reserved,
   input  logic         uwb_alloc,
   input  logic         uwb_wr_en,
   input  logic         uwb_wr_first,
@@ -46,6 +47,7 @@ module lce_tracker (
 
   // Compressed-read buffer
   output logic         crb_alloc_ok,
+  output logic [5:0]   crb_reserved,
   input  logic         crb_alloc,
   input  logic         crb_wr_en,
   input  logic         crb_wr_first,
@@ -97,6 +99,7 @@ module lce_tracker (
   logic [1:0]         wr_beats [BUFFERS];
   logic [BUFFERS-1:0] rd_en;
   logic [BUFFERS-1:0] alloc_ok;
+  logic [5:0]         reserved_count [BUFFERS];
   logic [BUFFERS-1:0] empty;
   logic [BUFFERS-1:0] rd_ok;
   logic [BUFFERS-1:0] rd_line_ok;
@@ -125,6 +128,8 @@ module lce_tracker (
 
   // Spread the buffer outputs
   assign {rrb_alloc_ok, crb_alloc_ok, pwb_alloc_ok, uwb_alloc_ok} = alloc_ok;
+  assign uwb_reserved = reserved_count[0];
+  assign crb_reserved = reserved_count[2];
   assign {rrb_empty, crb_empty, pwb_empty, uwb_empty} = empty;
   assign {rrb_rd_ok, crb_rd_ok, pwb_rd_ok, uwb_rd_ok} = rd_ok;
   assign {rrb_rd_line_ok, crb_rd_line_ok, pwb_rd_line_ok, uwb_rd_line_ok} = rd_line_ok;
@@ -244,6 +249,7 @@ module lce_tracker (
     end
 
     // Drive the buffer and consumer
+    assign reserved_count[buffer] = reserved;
     assign waddr[buffer] = {wslot, wbeat};
     assign raddr[buffer] = {rslot, rbeat};
     assign rd_beat[buffer] = rbeat;

@@ -32,6 +32,19 @@ module lce_tb;
   // mclk cycles that the lane waits after mrst before it asks for a copy of the registers
   localparam int RESTART_WAIT_CYCLES = 40;
 
+  // Longest run of cycles with hw_ready or mr_ready low inside a line
+  localparam int READY_LOW_IN_LINE_CYCLES = 1;
+
+  // Lines in each buffer, and those that each direction holds once four-beat lines have filled it with its output
+  // stalled
+  localparam int BUFFER_LINES = 32;
+  localparam int HELD_WRITE_LINES = 65;
+  localparam int HELD_READ_LINES = 65;
+
+  // Four-beat lines that leave one slot free, and the raw lines that lead a fill
+  localparam int LAST_SLOT_FILL_LINES = 64;
+  localparam int FILL_LEAD_LINES = 40;
+
   // Entries that a line of bad indexes reads, one from each group of a raw line
   localparam int STALE_INDEXES [4] = '{15, 11, 7, 3};
 
@@ -266,6 +279,24 @@ module lce_tb;
   int hw_ready_low_run;
   int hw_ready_low_longest;
   logic hr_offer_prev;
+
+  // Line watch on the inbound streams
+  int hw_watch_position;
+  int hw_watch_last;
+  logic [15:0] hw_watch_tag;
+  int hw_watch_run;
+  int hw_watch_from;
+  int hw_watch_longest;
+  int hw_refused;
+  int hw_taken_cycle;
+  int mr_watch_position;
+  int mr_watch_last;
+  logic [15:0] mr_watch_tag;
+  int mr_watch_run;
+  int mr_watch_from;
+  int mr_watch_longest;
+  int mr_refused;
+  int mr_taken_cycle;
 
   // Clocks
   initial begin
@@ -873,6 +904,72 @@ module lce_tb;
       end else begin
         hw_ready_low_run = 0;
       end
+    end
+  end
+
+  // Close a run of ready low inside a line
+  task automatic close_watch(input string name, input logic [15:0] tag, input int position, inout int run,
+                             input int from);
+    if (run > READY_LOW_IN_LINE_CYCLES) begin
+      $display("%s_ready low for %0d cycles inside line %h before beat %0d, mclk cycles %0d to %0d", name, run, tag,
+               position, from, from + run - 1);
+    end
+    run = 0;
+  endtask
+
+  // Follow one inbound stream's lines and time ready inside them
+  // A line runs from the edge after its first beat to the edge that takes its last beat, with beats counted from
+  // the last reset.
+  task automatic watch_line(input string name, input logic valid, input logic ready, input logic [1:0] beats,
+                            input logic [15:0] tag, inout int position, inout int last, inout logic [15:0] line_tag,
+                            inout int run, inout int from, inout int longest, inout int refused,
+                            inout int taken_cycle);
+    if (position != 0 && ready !== 1'b1) begin
+      if (run == 0) begin
+        from = cycle;
+      end
+      run++;
+      if (run > longest) begin
+        longest = run;
+      end
+      if (run == READY_LOW_IN_LINE_CYCLES + 1) begin
+        fail($sformatf("%s_ready low for more than %0d cycle inside line %h, from mclk cycle %0d before beat %0d",
+                       name, READY_LOW_IN_LINE_CYCLES, line_tag, from, position));
+      end
+    end else begin
+      close_watch(name, line_tag, position, run, from);
+    end
+
+    if (valid === 1'b1 && ready !== 1'b1) begin
+      refused++;
+    end
+    if (valid === 1'b1 && ready === 1'b1) begin
+      taken_cycle = cycle;
+      if (position == 0) begin
+        last = int'(beats);
+        line_tag = tag;
+      end
+      if (position == last) begin
+        position = 0;
+      end else begin
+        position++;
+      end
+    end
+  endtask
+
+  // Ready inside a line on hw_ and mr_
+  // A reset abandons the line, so the position starts again at its first beat.
+  always @(posedge mclk) begin
+    if (!mrst_n) begin
+      close_watch("hw", hw_watch_tag, hw_watch_position, hw_watch_run, hw_watch_from);
+      close_watch("mr", mr_watch_tag, mr_watch_position, mr_watch_run, mr_watch_from);
+      hw_watch_position = 0;
+      mr_watch_position = 0;
+    end else begin
+      watch_line("hw", hw_valid, hw_ready, hw_beats, hw_tag, hw_watch_position, hw_watch_last, hw_watch_tag,
+                 hw_watch_run, hw_watch_from, hw_watch_longest, hw_refused, hw_taken_cycle);
+      watch_line("mr", mr_valid, mr_ready, mr_beats, mr_tag, mr_watch_position, mr_watch_last, mr_watch_tag,
+                 mr_watch_run, mr_watch_from, mr_watch_longest, mr_refused, mr_taken_cycle);
     end
   end
 
@@ -2219,6 +2316,232 @@ module lce_tb;
     drain(8000);
   endtask
 
+  // Memory line that packs into the given beats at limit 2, or a raw line for 3
+  task automatic memory_beats(input int beats);
+    logic [511:0] line;
+    logic [511:0] packed_line;
+    logic [1:0] packed_beats;
+    int length_bits;
+    int attempt;
+    int position;
+
+    if (beats == 3) begin
+      memory_stored(SHAPE_RAW, '0, 3);
+      return;
+    end
+
+    // Draw until the length fits, with the last words cleared for a one-beat line
+    for (attempt = 0; attempt < 400; attempt++) begin
+      line = make_line((beats == 2) ? SHAPE_BARELY : SHAPE_SMALL);
+      if (beats == 0) begin
+        for (position = $urandom_range(3, 12); position < 16; position++) begin
+          line[32*position +: 32] = 32'd0;
+        end
+      end
+      compress_line(line, DEPTH, 2, packed_line, packed_beats, length_bits);
+      if (int'(packed_beats) == beats) begin
+        break;
+      end
+    end
+    if (int'(packed_beats) != beats) begin
+      fail($sformatf("no memory line of %0d beats drawn", beats + 1));
+    end
+    requests.push_back('{memory: 1'b1, stored: 1'b0, shape: SHAPE_GIVEN, number: 0, beats: -1, flips: 0,
+                         line: line});
+  endtask
+
+  // Wait until a stream has taken a given count of lines since a start
+  task automatic wait_taken(input logic on_memory, input int count, input int limit_cycles, output int taken);
+    int wait_start;
+
+    wait_start = cycle;
+    do begin
+      @(negedge mclk);
+      taken = on_memory ? mr_lines_taken : hw_lines_taken;
+    end while (taken < count && cycle - wait_start < limit_cycles);
+  endtask
+
+  // Stall one direction's output, fill it with four-beat lines, then offer a short line for the last slot and a
+  // four-beat line right behind it
+  // The short line must be taken, and the four-beat line either waits whole at its first beat or is taken whole
+  // while the output stays stalled.
+  task automatic last_slot(input logic on_memory, input int short_beats);
+    string stream;
+    int base;
+    int refused_before;
+    int taken;
+    int short_cycle;
+    int position;
+    int held;
+    logic [15:0] next_tag;
+    string outcome;
+    int index;
+
+    stream = on_memory ? "mr_" : "hw_";
+    if (on_memory) begin
+      hr_ready_percent = 0;
+      mr_gap_percent = 0;
+    end else begin
+      mw_ready_percent = 0;
+      hw_gap_percent = 0;
+    end
+    base = on_memory ? mr_lines_taken : hw_lines_taken;
+    refused_before = on_memory ? mr_refused : hw_refused;
+
+    // Fill with four-beat lines back to back, raw where they leave the lane first
+    for (index = 0; index < LAST_SLOT_FILL_LINES; index++) begin
+      if (on_memory) begin
+        memory_stored(SHAPE_RAW, '0, 3);
+      end else begin
+        host((index < FILL_LEAD_LINES || index % 4 == 3) ? SHAPE_RAW : SHAPE_POOL, 3);
+      end
+    end
+    wait_taken(on_memory, base + LAST_SLOT_FILL_LINES, 4 * LAST_SLOT_FILL_LINES + 40, taken);
+    checks++;
+    if (taken != base + LAST_SLOT_FILL_LINES) begin
+      fail($sformatf("%s took %0d of %0d four-beat lines with the output stalled", stream, taken - base,
+                     LAST_SLOT_FILL_LINES));
+    end
+    if ((on_memory ? mr_refused : hw_refused) != refused_before) begin
+      fail($sformatf("%sready low at %0d edges with a beat offered while %0d four-beat lines filled the lane",
+                     stream, (on_memory ? mr_refused : hw_refused) - refused_before, LAST_SLOT_FILL_LINES));
+    end
+    repeat (200) @(posedge mclk);
+
+    // Short line, then a four-beat line in the next cycle
+    if (on_memory) begin
+      memory_beats(short_beats);
+      memory_stored(SHAPE_RAW, '0, 3);
+    end else begin
+      host(SHAPE_POOL, short_beats);
+      host(SHAPE_BARELY, 3);
+    end
+    wait_taken(on_memory, base + LAST_SLOT_FILL_LINES + 1, 40, taken);
+    short_cycle = (on_memory ? mr_taken_cycle : hw_taken_cycle);
+    checks++;
+    if (taken != base + LAST_SLOT_FILL_LINES + 1) begin
+      fail($sformatf("%s %0d-beat line not taken into the last slot after %0d lines", stream, short_beats + 1,
+                     LAST_SLOT_FILL_LINES));
+    end
+
+    // Hold the output and look at the four-beat line
+    repeat (300) @(negedge mclk);
+    taken = (on_memory ? mr_lines_taken : hw_lines_taken) - base;
+    position = on_memory ? mr_beat : hw_beat;
+    held = on_memory ? hr_expected.size() : mw_expected.size();
+    next_tag = on_memory ? 16'(mr_tag_next - 1) : 16'(hw_tag_next - 1);
+    checks++;
+    if (position != 0) begin
+      outcome = $sformatf("taken in part, %0d of 4 beats", position);
+      fail($sformatf("%s line %h taken in part: %0d of 4 beats, %sready low inside it since mclk cycle %0d", stream,
+                     next_tag, position, stream, (on_memory ? mr_taken_cycle : hw_taken_cycle) + 1));
+    end else if (taken == LAST_SLOT_FILL_LINES + 1) begin
+      outcome = "waits at its first beat";
+    end else if (taken == LAST_SLOT_FILL_LINES + 2) begin
+      outcome = "taken whole";
+    end else begin
+      outcome = $sformatf("with %0d lines taken", taken);
+      fail($sformatf("%s took %0d lines, not %0d or %0d", stream, taken, LAST_SLOT_FILL_LINES + 1,
+                     LAST_SLOT_FILL_LINES + 2));
+    end
+    $display("%s last slot: %0d-beat line taken at mclk cycle %0d, line %h %s, %0d lines held", stream,
+             short_beats + 1, short_cycle, next_tag, outcome, held);
+
+    // Release the output and check every line
+    hr_ready_percent = 100;
+    mw_ready_percent = 100;
+    drain(6000);
+  endtask
+
+  task automatic run_last_slot_write();
+    int short_beats;
+
+    begin_test("last_slot_write");
+    for (short_beats = 0; short_beats < 3; short_beats++) begin
+      last_slot(1'b0, short_beats);
+    end
+  endtask
+
+  task automatic run_last_slot_read();
+    int short_beats;
+
+    begin_test("last_slot_read");
+    for (short_beats = 0; short_beats < 3; short_beats++) begin
+      last_slot(1'b1, short_beats);
+    end
+  endtask
+
+  // Fill both directions at full rate with lines of one to four beats while both outputs stall
+  // Every round but the last leads with raw lines, which have moved past the input buffers by the time the inputs
+  // stop, so the lines held do not depend on the mix and are checked exactly. The last round mixes lengths from its
+  // first line and must hold at least two full buffers.
+  task automatic run_mixed_fill();
+    int round;
+    int index;
+    int host_beats;
+    int memory_line_beats;
+    int fill_start;
+    int host_held;
+    int memory_held;
+    logic exact;
+
+    begin_test("mixed_fill");
+    hw_gap_percent = 0;
+    mr_gap_percent = 0;
+    for (round = 0; round < 8; round++) begin
+      mw_ready_percent = 0;
+      hr_ready_percent = 0;
+      exact = round < 7;
+      for (index = 0; index < 100; index++) begin
+        case (round)
+          1: host_beats = 0;
+          2: host_beats = 1;
+          3: host_beats = 2;
+          4: host_beats = (index % 2 == 0) ? 0 : 3;
+          default: host_beats = $urandom_range(0, 3);
+        endcase
+        memory_line_beats = (round >= 1 && round <= 4) ? host_beats : $urandom_range(0, 3);
+        if (exact && index < FILL_LEAD_LINES) begin
+          host(SHAPE_RAW, 3);
+          memory_beats(3);
+        end else begin
+          host((index % 3 == 0) ? SHAPE_BARELY : SHAPE_POOL, host_beats);
+          memory_beats(memory_line_beats);
+        end
+      end
+
+      // Wait until both inputs have taken beats and then neither has taken one for a while
+      fill_start = cycle;
+      do begin
+        @(negedge mclk);
+      end while ((hw_taken_cycle <= fill_start || mr_taken_cycle <= fill_start || cycle - hw_taken_cycle < 100
+                  || cycle - mr_taken_cycle < 100)
+                 && cycle - fill_start < 4000);
+      host_held = mw_expected.size();
+      memory_held = hr_expected.size();
+      $display("mixed fill %0d: inputs stopped at mclk cycles %0d and %0d, %0d write and %0d read lines held", round,
+               hw_taken_cycle, mr_taken_cycle, host_held, memory_held);
+      checks++;
+      if (hw_beat != 0 || mr_beat != 0) begin
+        fail($sformatf("mixed fill %0d: stopped inside a line, hw_ beat %0d of line %h, mr_ beat %0d of line %h",
+                       round, hw_beat, hw_pending[0].tag, mr_beat, mr_pending[0].tag));
+      end
+      if (exact && (host_held != HELD_WRITE_LINES || memory_held != HELD_READ_LINES)) begin
+        fail($sformatf("mixed fill %0d: %0d write and %0d read lines held, expected %0d and %0d", round, host_held,
+                       memory_held, HELD_WRITE_LINES, HELD_READ_LINES));
+      end
+      if (!exact && (host_held < 2 * BUFFER_LINES || memory_held < 2 * BUFFER_LINES)) begin
+        fail($sformatf("mixed fill %0d: %0d write and %0d read lines held, fewer than two full buffers", round,
+                       host_held, memory_held));
+      end
+
+      // Release both outputs and check every line
+      mw_ready_percent = 100;
+      hr_ready_percent = 100;
+      drain(8000);
+    end
+  endtask
+
   // Name a test inside a run
   task automatic begin_test(input string name);
     $display("test %s", name);
@@ -2818,6 +3141,22 @@ module lce_tb;
     since_release = 0;
     hw_ready_low_run = 0;
     hw_ready_low_longest = 0;
+    hw_watch_position = 0;
+    hw_watch_last = 0;
+    hw_watch_tag = '0;
+    hw_watch_run = 0;
+    hw_watch_from = 0;
+    hw_watch_longest = 0;
+    hw_refused = 0;
+    hw_taken_cycle = 0;
+    mr_watch_position = 0;
+    mr_watch_last = 0;
+    mr_watch_tag = '0;
+    mr_watch_run = 0;
+    mr_watch_from = 0;
+    mr_watch_longest = 0;
+    mr_refused = 0;
+    mr_taken_cycle = 0;
     dictionary = '0;
     dictionary_known = '0;
     counts_cleared = 1'b0;
@@ -2877,7 +3216,13 @@ module lce_tb;
         run_backpressure();
         run_counts_traffic();
         run_counts_stall();
+        run_last_slot_write();
+        run_last_slot_read();
+        run_mixed_fill();
       end
+      "last_slot_write": run_last_slot_write();
+      "last_slot_read": run_last_slot_read();
+      "mixed_fill": run_mixed_fill();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -2895,6 +3240,12 @@ module lce_tb;
              mr_lines_taken, mr_aborted);
     $display("write lines checked %0d, read lines checked %0d, checks %0d", mw_lines_seen, hr_lines_seen, checks);
     $display("poisoned words checked %0d", poisoned_checks);
+
+    // Report ready inside a line, and a run still open
+    close_watch("hw", hw_watch_tag, hw_watch_position, hw_watch_run, hw_watch_from);
+    close_watch("mr", mr_watch_tag, mr_watch_position, mr_watch_run, mr_watch_from);
+    $display("FIGURE hw_ready_low_in_line_cycles %0d", hw_watch_longest);
+    $display("FIGURE mr_ready_low_in_line_cycles %0d", mr_watch_longest);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
