@@ -209,8 +209,16 @@ You supply two clocks at the block's pins. The block builds both clock trees ins
 
 In functional mode the constraints treat ``mclk`` and ``rclk`` as asynchronous. Each crossing between them passes a
 two-flop synchronizer or the request/acknowledge loop of the registers, is bounded to one ``mclk`` period of the
-grade (1,250 ps or 1,111 ps) and has no hold check. You can therefore take ``rclk`` from any source at any phase, as long as neither clock is faster than the
-table gives. The stream ports are timed on ``mclk`` and the ring ports on ``rclk``, with the outside budgets given in
+grade (1,250 ps or 1,111 ps) and has no hold check. You can therefore take ``rclk`` from any source at any phase.
+
+Run ``mclk`` at its grade's frequency and ``rclk`` at 125 MHz, or no slower than 75 MHz (84 MHz in the 900 MHz grade).
+The copy loop's fixed waits are sized for these clocks. After a reset of ``mclk``, four ``rclk`` periods must fit in 43
+``mclk`` cycles ("Cattolica-LCE lane plan", section "Resets and the copy loop"), which are 53.75 ns at 800 MHz and 47.8
+ns at 900 MHz, so the ``rclk`` period may be at most 13.4 ns or 11.9 ns. With slower clocks a reset can make a register
+read return bits of two snapshots, or leave the copy loop out of step until the next reset. A memory test runs at these
+clocks, not at the 10 ns of scan shift.
+
+The stream ports are timed on ``mclk`` and the ring ports on ``rclk``, with the outside budgets given in
 "Cattolica-LCE lane plan", section "Timing budget". The outside budgets are the same at 900 MHz ("Cattolica-LCE lane
 plan", section "Speed grade DDR5-7200").
 

@@ -57,8 +57,8 @@ on every beat of a line. Neither side marks the first or last beat, so both coun
 
 On ``hw_`` a line has ``hw_beats + 1`` beats. A line of fewer than four beats is completed with zero words, so the lane
 always compresses 16 words. On ``mw_`` a line has ``mw_beats + 1`` beats. Values 0 to 2 give a compressed line, padded
-with zeros to its last beat, and 3 gives the host's four beats unchanged. On ``mr_`` the same rule holds. On ``hr_``
-every line has four beats.
+with zeros to its last beat, and 3 gives the line's four beats unchanged, those past a short line's last beat as zero
+words. On ``mr_`` the same rule holds. On ``hr_`` every line has four beats.
 
 After a reset of ``mclk``, ``hr_data``, ``hr_tag``, ``hr_poison``, ``mw_data``, ``mw_tag`` and ``mw_beats`` are 0 until
 the first beat is offered on their stream. While valid is low they hold the contents of the last beat offered.
@@ -102,7 +102,8 @@ words in order: the first valid word after an idle cycle, or after a frame's dat
 A header with ``done = 0`` and ``hop = 0`` is for this node. A write loads the register from the data word. A read
 replaces the data word with the register's value. The header leaves with ``done = 1``. A header with ``done = 0`` and
 another hop count leaves with the hop count less one. A header with ``done = 1`` leaves unchanged. An unknown address is
-acknowledged with ``done = 1``, a write to it is ignored and a read returns 0.
+acknowledged with ``done = 1``, a write to it is ignored and a read returns 0. A header followed by an idle cycle is
+passed on alone, marked done if it is for this node, and changes no register.
 
 The ring has no ready. Frames that arrive while the node is in reset, or in the first cycles after ``rrst_n`` is
 released while the release is still passing the synchronizer, are lost. See "Resets" for the exact edges.
@@ -140,10 +141,11 @@ Registers
    ======  ======================
 
 Busy is high from the write that requests a run until the run has finished. Done is high once a run has finished since
-the last reset of either domain, and fail and the fail mask are valid while done is high. While done is low, fail and
-the fail mask read 0, and every read returns busy, done, fail and the mask from one moment. A request made while busy is
-ignored. A read returns the status through the copy described below, so after a reset of ``mclk`` alone it returns the
-status from before the reset for a few cycles (see "Resets").
+the last reset of either domain, and fail and the fail mask are valid while done is high. The first copy after an
+``rrst_n`` release clears done on ``mclk``, at most 4 ``rclk`` and 5 ``mclk`` cycles after the release, so a run that
+ends by then reads done low. While done is low, fail and the fail mask read 0, and every read returns busy, done, fail
+and the mask from one moment. A request made while busy is ignored. A read returns the status through the copy described
+below, so after a reset of ``mclk`` alone it returns the status from before the reset for a few cycles (see "Resets").
 
 RAW_LINES counts the raw lines that the lane sends to memory, and POISONED_LINES the poisoned lines that it returns to
 the host. A line is counted at the transfer of its last beat, with the beats of each stream counted from the last reset
@@ -181,6 +183,9 @@ A BIST request reaches ``mclk`` with the next copy of the registers. The lane th
 Readies stay low while BIST runs. Lines accepted before the request are delivered unchanged, and lines offered after it
 are accepted once the run has finished.
 
+A request that has not reached ``mclk`` when ``mrst_n`` falls, or that is made during the reset, is either carried out
+after the reset or dropped. If it is dropped, busy falls with done low.
+
 Resets
 ------
 
@@ -199,11 +204,13 @@ it is in reset.
    by its sender and taken once ready rises.
 
    Until the ``rclk`` side has loaded the first snapshot taken after the reset, reads of BIST, RAW_LINES and
-   POISONED_LINES return a copy from before the reset. It is either the copy held when the reset began or the
-   snapshot of a round that was open then, which the ``rclk`` side can still load after the reset. Each read takes all
-   its bits from one snapshot. The first new copy is loaded within the time given in the table below, and its counts
-   are 0, because no line can finish before the readies rise. The bounds of "Registers" hold again for every read whose
-   data word is sampled at or after the edge that loads it.
+   POISONED_LINES return a copy from before the reset. It is either the copy held when the reset began or the snapshot
+   of a round that was open then, which the ``rclk`` side can still load after the reset. Each read takes all its bits
+   from one snapshot as long as ``mclk`` runs at its grade's frequency and ``rclk`` between 75 MHz and 125 MHz, or
+   between 84 MHz and 125 MHz in the 900 MHz grade. With a slower ``rclk`` the 40-cycle wait can end while the ``rclk``
+   side can still capture, and a read can return bits of two snapshots. The first new copy is loaded within the time
+   given in the table below, and its counts are 0, because no line can finish before the readies rise. The bounds of
+   "Registers" hold again for every read whose data word is sampled at or after the edge that loads it.
 
 ``rrst_n`` alone
    The ring node goes on working until the falling ``rrst_n`` has passed its two-flop synchronizer. A frame whose header

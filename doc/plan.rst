@@ -77,7 +77,7 @@ Words are coded in order, word 0 first, as if one at a time.
    current content of each entry, so it must not match an entry that an earlier word of its own group has just
    overwritten.
 
-The line's length is the sum of its 16 code lengths, between 8 and 544 bits. Its packed size is that length rounded up
+The line's length is the sum of its 16 code lengths, between 32 and 544 bits. Its packed size is that length rounded up
 to whole beats. ``packed_limit`` is a field of the CTRL register with the default 2. For the values 0 to 2 the line is
 stored raw, as its four original beats, when its packed size is more than ``packed_limit + 1`` beats, so by default a
 line is raw when its codes need more than 384 bits. The value 3 stores every line raw. On the memory side ``beats`` is the
@@ -326,22 +326,29 @@ Read latency
 ~~~~~~~~~~~~
 
 The read latency is counted from the edge that accepts the first ``mr_`` beat to the edge after which the first ``hr_``
-beat is offered. It must be at most 12 cycles without contention. The first group of codes may need the first two beats.
+beat is offered, and the figure is the number of edges after the accepting edge. It must be at most 12 cycles without
+contention. The first group of codes may need the first two beats, so beat 1 joins group 0 from the buffer's output.
 
 .. table:: Read latency count
 
-   ======  ==========================================================
+   ======  ==================================================================
    Edge    Event
-   ======  ==========================================================
-   1       first ``mr_`` beat in the input register
-   2 to 4  compressed-read buffer write and read, beat 1 in the window
-   5       positions of group 0
-   6       fields of group 0
-   7       words of group 0 rebuilt
-   8       rebuilt-read buffer write
-   9       rebuilt-read buffer read
-   10      ``hr_`` output register
-   ======  ==========================================================
+   ======  ==================================================================
+   1       first ``mr_`` beat accepted into the input register
+   2       beat 0 at the head of the input stage
+   3       compressed-read buffer write of beat 0
+   4       compressed-read buffer read of beat 0
+   5       beat 0 in the window, compressed-read buffer read of beat 1
+   6       positions of group 0
+   7       fields of group 0
+   8       words of group 0 rebuilt
+   9       rebuilt-read buffer write
+   10      rebuilt-read buffer read
+   11      ``hr_`` output register
+   ======  ==================================================================
+
+The first ``hr_`` beat is offered after edge 11, a latency of 10, for every value of ``mr_beats`` and for raw lines when
+the line's beats arrive on consecutive cycles.
 
 Throughput
 ~~~~~~~~~~

@@ -67,7 +67,7 @@ reason = "acknowledge of the four-phase loop from rclk, taken into mclk by a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot_*"]
-reason = "memory-test status and line counts from mclk, loaded as the request rises and held while it is high; after a reset of mclk they stay unchanged, with the request low, for 40 mclk cycles, longer than the rclk side takes to see the request low and drop its acknowledge, so no bit changes while rclk can capture (a testbench assertion checks this); rclk loads them only when its synchronized request is high and its acknowledge low"
+reason = "memory-test status and line counts from mclk, loaded as the request rises and held while it is high; after a reset of mclk they stay unchanged, with the request low, for 40 mclk cycles, which with mclk at 800 MHz and rclk from 75 MHz to 125 MHz, or mclk at 900 MHz and rclk from 84 MHz to 125 MHz, is longer than the rclk side takes to see the request low and drop its acknowledge, so no bit changes while rclk can capture (a testbench assertion checks this); rclk loads them only when its synchronized request is high and its acknowledge low"
 
 [[crossing]]
 scheme = "qualified"
