@@ -6,13 +6,12 @@ the north and south edges, its supply lands on the M9 straps under eight flip-ch
 timing at each corner in the functional and the scan shift mode. What the lane does at each port is specified in
 "Cattolica-LCE interface". These notes give what you need to place the block in a chip, connect it and test it.
 
-You build the views from a checkout with ``make views``, which first builds the layout if it is out of date. From
-release 1.2 the layout is a functional ECO on release 1.1's routed database: the block's outline, pins, grid, macro
-placement and clock tree are release 1.1's, and its LEF pins are the same. Release 1.3 adds 1,034 spare cells in 53
-clusters for later metal-only fixes ("Cattolica-LCE lane plan", section "Spare cells for metal-only fixes (release
-1.3)"). They are in the GDS and in the netlist view, named ``spare_<cluster>_<function><n>``, every input tied to
-their cluster's tie cells and every output unconnected; nothing outside the block connects to them, and the views'
-timing is unchanged by them.
+You build the views from a checkout with ``make views``, which first builds the layout if it is out of date. The
+block's outline, pins, grid and macro placement have stayed the same since release 1.1, and its LEF pins are those of
+every release since. The layout holds 1,039 spare cells in 53 clusters for later metal-only fixes ("Cattolica-LCE lane
+plan", section "Spare cells for metal-only fixes (release 1.3)"). They are in the GDS and in the netlist view, named
+``spare_<cluster>_<function><n>``, every input tied to their cluster's tie cells and every output unconnected; nothing
+outside the block connects to them, and the views' timing is unchanged by them.
 
 Speed grades
 ------------
@@ -364,7 +363,7 @@ database, and each further line gives a chain's number, its ``scan_in`` and ``sc
 flip-flops, its lockup latches, its inversions and its polarity. The chains are stitched by the layout's own script,
 so the router holds no scan description and no scan DEF is written. The view check requires eight chains, each from
 ``scan_in[i]`` to ``scan_out[i]``, whose lengths add up to the scan flip-flops of the netlist view, less the unused
-spare flip-flops (106 in release 1.3), which are on no chain and no clock tree. A later fix that uses a spare
+spare flip-flops (106), which are on no chain and no clock tree. A later fix that uses a spare
 flip-flop stitches it into a chain, and names it in the list of used spares, ``eco/spares_used.txt``.
 
 To enter scan shift, run both clocks from the common 10 ns source and raise ``scan_en``. ``scan_en`` selects the scan

@@ -368,7 +368,9 @@ The RTL is frozen, and from freeze on an RTL change needs a reason from a report
 outline was fixed at freeze from the synthesized netlist, as the table shows. The die is 197.64 um by 98.82 um,
 twice as wide as tall, and the core lies 1.08 um (four rows) inside it on every side, so that it spans a whole number
 of rows and placement sites. Scan flip-flops, the clock tree and timing repair come after synthesis and raise the
-utilization of the routed design by about six points.
+utilization of the routed design by about six points. ``make freeze-utilization`` holds the floorplan to 48% with the
+frozen netlist's sums (``flow/freeze_area.txt``), and reports the netlist of the RTL as it is now on the same floorplan
+beside them.
 
 .. table:: Utilization at RTL freeze
 
@@ -451,8 +453,7 @@ Line counters (release 1.2)
 ---------------------------
 
 Firmware sets ``packed_limit`` and handles poisoned reads, but release 1.1 reports no count of either outcome. Release
-1.2 adds two read-only registers to the ring. They go into the routed layout of release 1.1 by a functional ECO, so the
-placement, pins, outline, grid and clock tree of the signed-off block stay, and only the new logic is placed and routed.
+1.2 adds two read-only registers to the ring.
 
 .. table:: Line count registers
 
@@ -544,86 +545,13 @@ capture follows 6 cycles later, so RAW_LINES and POISONED_LINES read 0 for at mo
 The bench resets each domain alone in mid-traffic and in mid-copy, and reads a counter in the first ``rclk`` cycle after
 each reset ends.
 
-Clock tree and scan
-~~~~~~~~~~~~~~~~~~~
-
-The RTL adds 77 flip-flops on ``mclk`` (38 in ``u_line_count``, 32 snapshot registers and 7 for the restart wait) and 32
-on ``rclk``, all scan flip-flops. The ``rclk`` tree has only 71 sinks, and its thinnest FF hold margin is +8.1 ps on
-``ring_in[0]`` (run ``r18-release-1.1``). 32 more sinks on its existing leaves would add about 17 fF of clock pin load,
-and a BUFx4 leaf at FF slows by about 0.7 ps per fF, so the leaf that clocks the ring's input registers would arrive
-about 12 ps later and that margin would be lost. The new ``rclk`` flip-flops therefore get a leaf buffer of their own,
-matched to the existing arrival, and the new ``mclk`` flip-flops go on new or lightly loaded leaves. The new clock cells
-are named under ``except`` with this reason. The ECO also runs the release flow's hold repair of the crossings in shift
-mode, because the path from ``u_regs.req`` into its synchronizer was repaired only to the flow's 10 ps, and any later
-``rclk`` arrival comes off it. The run record gives FF hold on ``ring_in``, on that path and on every leaf that the ECO
-touches, before and after.
-
-The chains must stay within one flip-flop of each other, which the project's chain check requires. The ``rclk``
-flip-flops can only join chain 7's ``rclk`` segment after its lockup latch. Release 1.1 has 9,841 scan flip-flops, 1,231
-in chain 0 and 1,230 in each of the others, so with the 109 new ones every chain ends with 1,243 or 1,244. Chain 7
-takes the 32 ``rclk`` flip-flops and gives 18 or 19 from its ``mclk`` end to chains 0 to 6, which share them with the
-77 new ``mclk`` flip-flops. Only scan connections change, and the lockup latch stays at the boundary between the two
-clocks.
-
-ECO flow
-~~~~~~~~
-
-The ECO is a scripted flow in five stages:
-
-#. Start. The flow rebuilds release 1.1's routed database (commit ``72ab8a4``, run ``r18-release-1.1``) from the
-   repository's own RTL, constraints and layout scripts, which stay at release 1.1, since no netlist, database or GDS
-   is committed. The ECO's run record holds the SHA-256 of release 1.1's final DEF and GDS, and the stage stops if the
-   rebuilt files differ, because the record check's 2% window would pass a rebuild with another thread count or tool
-   version. The GDS stores the time at which it was written, so its digest is taken with those dates set to zero.
-#. Patch. The RTL and bench changes of this release are a patch (``eco/line_counters.patch``) that the build applies
-   to a copy of the sources. The patched RTL is synthesized with the release's own synthesis script and compared with
-   release 1.1's synthesized netlist register by register. The fan-in cones of new and changed registers and outputs
-   are copied into the database by query. Registers keep their names, and cells that nothing reads any more are
-   removed. The new logic reads an input port through a buffer of its own beside the port's buffer, so that a port's
-   own paths gain one pin of load.
-#. Placement. Every start cell is locked. New cells go into free sites near their fan-in and fan-out, and legalization
-   moves no start cell. The new ``rclk`` flip-flops are placed among their unit's own ``rclk`` flip-flops, where the
-   ring clock's tree is. Each new leaf buffer copies the master of the nearest existing leaf and is then sized to
-   arrive with the leaves that share its parent net. The chains are stitched again as given above.
-#. Routing. Global and detailed routing of the new and changed nets, incrementally. Other wires move only where the
-   router must, and the run record counts them.
-#. Repair and finish. Setup and hold at both grades, by sizing and buffering of the new cells first, with the release
-   flow's hold repair of the crossings in shift mode, and then anywhere for what the new cells alone can't mend, hold
-   only where it fails. Then fill, the flow's own final stage and GDS, and every hand-off view.
-
-Both sign-off configurations gain a ``[frozen]`` table:
-
-.. table:: Frozen table of the ECO
-
-   ==========  ==================================================================================================
-   Key         Setting
-   ==========  ==================================================================================================
-   ``start``   release 1.1's final DEF, rebuilt in the start stage
-   ``keep``    ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``
-   ``except``  only the added flip-flops, the added clock cells and the removed cells, each with its reason
-   ==========  ==================================================================================================
-
-The equivalence check compares the ECO's netlist with the resynthesized RTL, and the rtl check compares it with the new
-RTL. ``cells_moved`` must be 0, and ``cells_added``, ``cells_removed``, ``cells_resized`` and ``nets_rerouted`` go in
-the run record. The limits, the outline, the grid and both grades' targets do not change, and the same layout must
-pass both sign-offs. The testbench gains the counters' tests and is not locked for this release, because the function
-changes, but every existing test stays and passes.
-
-The ECO (run ``r19-release-1.2``) added 600 cells and removed 68, and moved and resized none. Setup WNS at SS went from
-+38.5 to +34.3 ps at 900 MHz and from +177.5 to +173.3 ps at 800 MHz, and FF hold from +8.1 to +7.9 ps on
-``ring_in[0]``. Both sign-offs were open only on the rtl check's tool row, as in release 1.1. Release 1.2.1 (run
-``r20-release-1.2.1``) closes that row with the matcher's change listed below, on the same layout: both sign-offs
-pass.
-
 Spare cells for metal-only fixes (release 1.3)
 ----------------------------------------------
 
-Release 1.2.1's layout holds no spare cells, so any later change to the function needs new cells and new base layers.
-Release 1.3 places spare cells into release 1.2.1's routed layout by a placement ECO of the same kind as release 1.2's.
-From release 1.3 on, the base layers are those of the layout that is handed off, and a later fix of a few gates changes
-only metal and via layers: it rewires spare cells and keeps every cell, fill included, where it is (``keep =
-["base_layers"]`` in that fix's own ``[frozen]`` table). The function, the RTL, the bench, the constraints, the limits,
-the outline, the pins, the grid and the clock trees do not change.
+The layout holds clusters of spare cells, so that a fix of a few gates found later changes only metal and via layers:
+it rewires spare cells and keeps every cell, fill included, where it is (``keep = ["base_layers"]`` in that fix's own
+``[frozen]`` table). The spares are placed into the flow's routed layout by stages of their own, which change no other
+cell, the function, the constraints or the clock trees.
 
 Mix
 ~~~
@@ -698,10 +626,10 @@ register's origin to the mean of the cluster's cell origins (finding P1). The in
 10 by 5 over the core (19.55 by 19.33 um) wherever the grid point is on a row and outside every macro and halo, one in
 the port band above each macro pair, halfway between the halo's top and the core's, and one at mid-height in each pair's
 channel. It then adds a point at the register farthest from every point, while one is over 22 um away, since the placed
-cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.3 that gives 53
-clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 16 hold the
-SLVT cells. There are 1,034 spare cells, 126.8 um\ :sup:`2`, 0.67% of the core's area and 1.9% of the placed cells; 80
-of them, 9.3 um\ :sup:`2`, are SLVT.
+cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.4 that gives 53
+clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 17 hold the
+SLVT cells. There are 1,039 spare cells, 127.4 um\ :sup:`2`, 0.67% of the core's area and 1.9% of the placed cells; 85
+of them, 9.9 um\ :sup:`2`, are SLVT.
 
 Connections
 ~~~~~~~~~~~
@@ -713,31 +641,27 @@ or buffers it. Spares are named ``spare_<cluster>_<function><n>``, clusters ``c0
 row by row, and ``<n>`` is one digit counted over the cluster's cells of that function; one ``except`` entry,
 ``spare_*``, covers them all.
 
-ECO stages
-~~~~~~~~~~
+Stages
+~~~~~~
 
-#. Start (``make spare-start``). The flow rebuilds release 1.2.1's final database from committed sources (release
-   1.1's layout, the line counters' and the descending rows' patches), and the stage stops unless its final DEF has the
-   SHA-256 that run ``r20-release-1.2.1`` gives, ``3f219b42...`` (finding P5). ``make spare-start-fails`` sees it reject
-   a copy with one cell moved by a site.
-#. Insertion (``flow/spare_insert.tcl``). Every start cell is locked and the fill is taken out. The stage finds the
+#. Insertion (``flow/spare_insert.tcl``). Every placed cell is locked and the fill is taken out. The stage finds the
    free sites of each row by querying the cells on it, and puts each spare, widest first, on the free place nearest
    its cluster's point that leaves a site clear of every other cell. It creates the tie nets, sets ``dont_touch`` and
-   stops if a start cell moved or changed, or a register is beyond 25 um of the placed clusters.
+   stops if a placed cell moved or changed, or a register is beyond 25 um of the placed clusters.
 #. Routing (``flow/spare_route.tcl``). Incremental global and detailed routing of the 106 tie nets alone. The
    detailed router may move other wires near the new pins; the spare check counts the nets whose wiring differs from
-   the start.
+   the routed layout before the spares.
 #. Finish (``flow/spare_finish.tcl``, then the flow's final stage). The fill is made again, then extraction, the
    final reports and GDS. ``make signoff`` then writes every hand-off view and the IR reports at both grades.
 
-Both sign-off configurations' ``[frozen]`` tables start from release 1.2.1's rebuilt final DEF and keep ``ports``,
+Both sign-off configurations' ``[frozen]`` tables start from the flow's final DEF before the spares and keep ``ports``,
 ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``logic``, with ``except = ["spare_*"]``.
 ``cells_added`` is the spare count, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and
 ``nets_rerouted`` goes in the run record.
 
 The spare check (``make spare-check``, in ``make signoff``) measures what the sign-off command does not: the spare
 count by function, threshold voltage and cluster against the mix, the largest distance from a register to its nearest
-cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.3) does not
+cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.4) does not
 name, that each input is tied to its own cluster's tie cell of the mix's value, that each output is unconnected, and
 that its tie nets reach no port, clock net, chain or cell of the function (finding P4). It is seen to fail on a copy of
 the final DEF with one spare's input left floating, and on one with the clusters within 30 um of a register taken out.
@@ -750,8 +674,8 @@ What a later metal-only fix must show
 
 A fix is metal-only only if it shows all of the following, and its run record gives each:
 
-* Its start stage stops unless the rebuilt release 1.3 final DEF and GDS have the SHA-256 digests in release 1.3's run
-  record (``r21-release-1.3``), so that the metal is drawn on the released base layers; it is seen to fail once on a
+* Its start stage stops unless the rebuilt release 1.4 final DEF and GDS have the SHA-256 digests in release 1.4's run
+  record (``r22-release-1.4``), so that the metal is drawn on the released base layers; it is seen to fail once on a
   changed DEF.
 * Timing at both grades and in both modes, with the spares' real positions and the wires to and from their clusters:
   both sign-offs pass.
@@ -762,7 +686,7 @@ A fix is metal-only only if it shows all of the following, and its run record gi
   ``rclk`` segment, after the lockup latch), and the scan shift simulation runs again.
 * Every spare that it uses is added to ``eco/spares_used.txt``, so that the spare check and the chain checks judge it
   as a cell of the function.
-* Its ``[frozen]`` table keeps ``base_layers`` against release 1.3's final DEF.
+* Its ``[frozen]`` table keeps ``base_layers`` against release 1.4's final DEF.
 
 Changes after freeze
 --------------------
@@ -797,7 +721,7 @@ Changes after freeze
      - ``lce_line_count`` counts raw lines on ``mw_`` and poisoned lines on ``hr_`` at the ports. ``lce_regs`` copies
        both counts to ``rclk`` with the BIST status and answers reads of RAW_LINES (0x02) and POISONED_LINES (0x03).
      - Firmware requires counts of the raw and the poisoned lines of each lane, and release 1.1 gives neither. The
-       change goes into release 1.1's layout by a functional ECO (section "Line counters (release 1.2)").
+       change went into release 1.1's layout by a functional ECO (run ``r19-release-1.2``).
    * - 1.2
      - Registers
      - After a reset of ``mclk`` the copy loop waits 40 ``mclk`` cycles (``RESTART_WAIT``) before it loads a snapshot
@@ -816,3 +740,13 @@ Changes after freeze
        declared descending the check proves every register at both grades. The change goes into release 1.2's build
        as a second patch after the line counters' (``eco/descending_rows.patch``), and release 1.2's layout is
        unchanged.
+   * - 1.4
+     - Ingress, tracker
+     - The tracker passes its registered counts of reserved slots of the uncompressed-write and compressed-read
+       buffers to the two ingress instances, which admit a new line only when the count, the lines that hold no slot
+       yet and the new line fit in 32 slots (section "Line buffers").
+     - A line of one to three beats that took the last free slot let the next line's first beat be taken before its
+       slot was reserved, so that line waited inside for space and neighbours could deadlock with the lane. The lane
+       now synthesizes to 49,337 cells (6,858.6 um\ :sup:`2`), 48.8% of the floorplan that the freeze table sizes. From
+       this release the flow lays out the RTL with the line counters in its sources, in the same outline, pins, grid
+       and macro placement.
