@@ -6,7 +6,7 @@
 # mutant's flag differs. Each proof is also run on a broken copy of the RTL, where it must fail.
 MUTANT_PROOF_DIR ?= build/mutant-proof
 MUTANT_PACKER = rtl/lce_packer.sv:154: u_packer.line_beat[1] stuck at 0 in 'line_beat + 2'(m)'
-BROKEN_MATCHER = rtl/lce_cmp_match.sv:165: u_cmp_match.issue_group[0] stuck at 0 in 'end else if (issue_group == 2'd3) begin'
+BROKEN_MATCHER = rtl/lce_cmp_match.sv:167: u_cmp_match.issue_group[0] stuck at 0 in 'end else if (issue_group == 2'd3) begin'
 BROKEN_SIZER = rtl/lce_cmp_size.sv:67: u_cmp_size.packed_beats[2] stuck at 0 in 'packed_beats > 3'(grp_limit) + 3'd1'
 
 .PHONY: mutant-proof
