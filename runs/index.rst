@@ -262,3 +262,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +7.9 (FF)
      - 0
      - 0
+   * - ``r22-release-1.4``
+     - ``f075c7c``
+     - new layout of the RTL with the line counters and the admission mend, spares placed again, sign-off at both
+       grades, PASS, release 1.4 from a fresh clone
+     - 55,843 (placed)
+     - 8,220
+     - 56.0%
+     - +56.4 (900 MHz), +195.4 (800 MHz)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
