@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a speed grade's design description from design.json.
 
-Generator of build/grades/NAME/design.json and build/eco/design.json: the
-same description as the source, with the main clock's period and target set
+Generator of build/grades/NAME/design.json, and of build/eco/design.json in
+the ECO build (eco/eco.mk): the same description as the source, with the main clock's period and target set
 to the grade's, and with --prefix the sources, bench files and model taken
 from a copy of the sources under that folder.
 Usage: grade_design.py design.json PORT PERIOD_NS OUT [--prefix FOLDER/]
