@@ -2471,6 +2471,48 @@ module lce_tb;
     end
   endtask
 
+  // Run each line length alone at full rate in both directions, with both outputs always ready
+  // Lines of every length must leave at one every four cycles in each direction. A short line can leave up to two
+  // cycles before or after its place on that grid, so the window's two ends may add four cycles in all.
+  function automatic logic over_rate(input int starts[$], input int skip);
+    int lines;
+
+    lines = starts.size() - 1 - skip;
+    return starts[starts.size()-1] - starts[skip] > 4 * lines + 4;
+  endfunction
+
+  task automatic run_line_rates();
+    int beats;
+    int count;
+    real write_figure;
+    real read_figure;
+
+    begin_test("line_rates");
+    hw_gap_percent = 0;
+    mr_gap_percent = 0;
+    hr_ready_percent = 100;
+    mw_ready_percent = 100;
+    for (beats = 0; beats < 4; beats++) begin
+      mw_starts.delete();
+      hr_starts.delete();
+      for (count = 0; count < 120; count++) begin
+        host((beats == 3) ? SHAPE_BARELY : SHAPE_SMALL, beats);
+        memory_beats(beats);
+      end
+      drain(20000);
+      write_figure = interval(mw_starts, 16);
+      read_figure = interval(hr_starts, 16);
+      $display("line rates: %0d-beat lines at %0.3f write and %0.3f read cycles per line", beats + 1, write_figure,
+               read_figure);
+      if (write_figure < 0.0 || read_figure < 0.0) begin
+        fail($sformatf("too few %0d-beat lines for the rates", beats + 1));
+      end else if (over_rate(mw_starts, 16) || over_rate(hr_starts, 16)) begin
+        fail($sformatf("%0d-beat lines at %0.3f write and %0.3f read cycles per line, over 4", beats + 1,
+                       write_figure, read_figure));
+      end
+    end
+  endtask
+
   // Fill both directions at full rate with lines of one to four beats while both outputs stall
   // Every round but the last leads with raw lines, which have moved past the input buffers by the time the inputs
   // stop, so the lines held do not depend on the mix and are checked exactly. The last round mixes lengths from its
@@ -3219,8 +3261,10 @@ module lce_tb;
         run_last_slot_write();
         run_last_slot_read();
         run_mixed_fill();
+        run_line_rates();
       end
       "last_slot_write": run_last_slot_write();
+      "line_rates": run_line_rates();
       "last_slot_read": run_last_slot_read();
       "mixed_fill": run_mixed_fill();
       default: fail({"unknown test ", test_name});
