@@ -176,6 +176,16 @@ Before and after
      - 14
      - 11 (the ECO's and the spare start's checks gone with the ECO build)
 
+After the release run
+---------------------
+
+The bench's backpressure run gained ``line_rates`` (commit after this record's release commit): 120 host and 120
+memory lines of each length from one to four beats at full rate, both outputs ready. Every length leaves at 4.0 cycles
+a line in each direction; over the measured window three-beat write lines give 4.010 at both depths and two-beat ones
+4.019 at depth 8, within the four cycles that the window's ends may add, because short write lines leave up to two
+cycles either side of the four-cycle grid. The RTL before the mend gave the same 4.010. A copy of the bench with
+``mw_ready`` at 50% failed the test at 6.000 cycles a line.
+
 What failed or went unchecked
 -----------------------------
 

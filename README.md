@@ -53,6 +53,11 @@ and chain check on the spare layout, the SLVT share (7.7%), the utilization at f
 their checks, the abstract's 650 pins against release 1.3's, and the IR reports and bump currents of both grades.
 The test command (`.ci/run` with an empty `HOME`) then passed on the same clone, 14 steps in 15.2 minutes.
 
+After the run the bench's backpressure run gained `line_rates`, which sends lines of each length from one to four
+beats at full rate in both directions with both outputs ready: every length leaves at 4.0 cycles a line in each
+direction (4.010 and 4.019 for short write lines over the measured window, whose ends short lines can move by up to
+two cycles). The test command runs it; the release run's bench did not hold it.
+
 What the verdicts leave unchecked or sample, and what is open:
 
 - The utilization at RTL freeze is checked with the frozen netlist's sums (48.01%). The RTL as it is now synthesizes
