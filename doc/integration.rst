@@ -213,7 +213,7 @@ grade (1,250 ps or 1,111 ps) and has no hold check. You can therefore take ``rcl
 Run ``mclk`` at its grade's frequency and ``rclk`` at 125 MHz, or no slower than 75 MHz (84 MHz in the 900 MHz grade).
 The copy loop's fixed waits are sized for these clocks. After a reset of ``mclk``, four ``rclk`` periods must fit in 43
 ``mclk`` cycles ("Cattolica-LCE lane plan", section "Resets and the copy loop"), which are 53.75 ns at 800 MHz and 47.8
-ns at 900 MHz, so the ``rclk`` period may be at most 13.4 ns or 11.9 ns. With slower clocks a reset can make a register
+ns at 900 MHz, so the ``rclk`` period may be at most 13.3 ns or 11.9 ns. With slower clocks a reset can make a register
 read return bits of two snapshots, or leave the copy loop out of step until the next reset. A memory test runs at these
 clocks, not at the 10 ns of scan shift.
 
