@@ -24,9 +24,6 @@ module lce_ingress (
   output logic         idle
 );
 
-  // Head register and two-beat input stage
-  localparam int STAGE = 3;
-
   logic         port_valid;
   logic [127:0] port_data;
   logic [15:0]  port_tag;
@@ -38,24 +35,16 @@ module lce_ingress (
   logic         port_first;
   logic         port_last;
 
-  logic [STAGE-1:0] stage_valid;
-  logic [127:0]     stage_data [STAGE];
-  logic [15:0]      stage_tag [STAGE];
-  logic [1:0]       stage_beats [STAGE];
-  logic [STAGE-1:0] stage_first;
-  logic [STAGE-1:0] stage_last;
-  logic [STAGE-1:0] stage_valid_next;
-  logic [STAGE-1:0] stage_shift;
-  logic [STAGE-1:0] stage_load;
-  logic [1:0]       occupancy;
-  logic [1:0]       insert;
-  logic             pop;
-  logic [2:0]       future;
-  logic             space_ok;
-  logic [2:0]       unreserved;
-  logic             slot_free;
-  logic             line_allowed;
-  logic             continuing;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [15:0]  head_tag;
+  logic [1:0]   head_beats;
+  logic         head_first;
+  logic         head_last;
+  logic [1:0]   unreserved;
+  logic         slot_free;
+  logic         line_allowed;
+  logic         continuing;
 
   // Sample the port every cycle
   always_ff @(posedge clk) begin
@@ -99,70 +88,39 @@ module lce_ingress (
     end
   end
 
-  // Write the head beat, reserve on a first beat
-  assign buffer_wr_en = stage_valid[0] & (~stage_first[0] | buffer_alloc_ok);
-  assign buffer_alloc = stage_valid[0] & stage_first[0] & buffer_alloc_ok;
-  assign buffer_wr_data = stage_data[0];
-  assign buffer_wr_first = stage_first[0];
-  assign buffer_wr_last = stage_last[0];
-  assign buffer_wr_tag = stage_tag[0];
-  assign buffer_wr_beats = stage_beats[0];
-  assign pop = buffer_wr_en;
-
-  // Shift the stage and append the taken beat
-  always_comb begin
-    occupancy = 2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2]);
-    insert = occupancy - 2'(pop);
-    for (int k = 0; k < STAGE; k++) begin
-      stage_load[k] = taken & (insert == 2'(k));
-      stage_shift[k] = pop & ~stage_load[k];
-      if (stage_load[k]) begin
-        stage_valid_next[k] = 1'b1;
-      end else if (pop) begin
-        stage_valid_next[k] = (k < STAGE - 1) ? stage_valid[(k + 1) % STAGE] : 1'b0;
-      end else begin
-        stage_valid_next[k] = stage_valid[k];
-      end
-    end
-  end
-
+  // Pass the taken beat to the head
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= '0;
+      head_valid <= 1'b0;
     end else begin
-      stage_valid <= stage_valid_next;
+      head_valid <= taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < STAGE; k++) begin
-      if (stage_load[k]) begin
-        stage_data[k] <= port_data;
-        stage_tag[k] <= port_tag;
-        stage_beats[k] <= port_beats;
-        stage_first[k] <= port_first;
-        stage_last[k] <= port_last;
-      end else if (stage_shift[k] && k < STAGE - 1) begin
-        stage_data[k] <= stage_data[(k + 1) % STAGE];
-        stage_tag[k] <= stage_tag[(k + 1) % STAGE];
-        stage_beats[k] <= stage_beats[(k + 1) % STAGE];
-        stage_first[k] <= stage_first[(k + 1) % STAGE];
-        stage_last[k] <= stage_last[(k + 1) % STAGE];
-      end
-    end
+    head_data <= port_data;
+    head_tag <= port_tag;
+    head_beats <= port_beats;
+    head_first <= port_first;
+    head_last <= port_last;
   end
 
-  // Decide ready for the cycle after next
-  // The beat of the current cycle is still unknown, so space is counted as if it arrives.
-  assign future = 3'(occupancy) + 3'(taken) - 3'(pop) + 3'(in_ready);
-  assign space_ok = future <= 3'd2;
+  // Write the head beat, reserve on a first beat
+  assign buffer_wr_en = head_valid;
+  assign buffer_alloc = head_valid & head_first;
+  assign buffer_wr_data = head_data;
+  assign buffer_wr_first = head_first;
+  assign buffer_wr_last = head_last;
+  assign buffer_wr_tag = head_tag;
+  assign buffer_wr_beats = head_beats;
 
   // Count the lines that hold no slot yet
-  // A slot is reserved only when a line's first beat reaches the head of the stage, so the first beats in the
-  // stage, the one taken now and one that the port may take in this cycle are all counted against the free slots.
-  assign unreserved = 3'(stage_valid[0] & stage_first[0]) + 3'(stage_valid[1] & stage_first[1])
-    + 3'(stage_valid[2] & stage_first[2]) + 3'(taken & port_first) + 3'(in_ready & (remaining_next == 2'd0));
+  // A slot is reserved only when a line's first beat is written from the head, so a first beat in the head, the one
+  // taken now and one that the port may take in this cycle are all counted against the free slots.
+  assign unreserved = 2'(head_valid & head_first) + 2'(taken & port_first) + 2'(in_ready & (remaining_next == 2'd0));
   assign slot_free = 6'(buffer_reserved) + 6'(unreserved) < 6'd32;
+
+  // Decide ready for the cycle after next
   assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok & slot_free;
   assign continuing = (remaining_next >= 2'd2) | ((remaining_next == 2'd1) & ~in_ready);
 
@@ -170,23 +128,17 @@ module lce_ingress (
     if (rst) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= space_ok & (line_allowed | continuing);
+      in_ready <= line_allowed | continuing;
     end
   end
 
-  assign idle = ~taken & ~stage_valid[0] & (remaining == 2'd0);
-
-  // Check stage room
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(taken && insert == 2'd3));
-    end
-  end
+  assign idle = ~taken & ~head_valid & (remaining == 2'd0);
 
   // Check that a started line never waits for a slot
+  // The head writes in every cycle in which it holds a beat, so a first beat there must find its slot free.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(stage_valid[0] && stage_first[0] && !buffer_alloc_ok));
+      assert (!(head_valid && head_first && !buffer_alloc_ok));
     end
   end
 

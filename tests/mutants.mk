@@ -95,22 +95,18 @@ restart-mutant-proof: rtl/lce_regs.sv rtl/lce_sync.sv tests/formal/restart_miter
 	echo "restart-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Proofs of the read ingress's surviving mutants
+# Proof of the read ingress's surviving mutant
 
-# Mutants 2 and 109 of the mutation check change nothing that the read ingress
-# hands to the lane. The ingress admits a line only when its slot is certain,
-# so its input stage never holds more than one beat and alloc_ok of the
-# compressed-read buffer is high in every cycle in which the ingress acts on
-# it. Mutant 2 never shifts stage_data[1] into stage_data[0], and because its
-# description fits the shift into stage_data[1] as well, both are proved.
-# Mutant 109 holds alloc_ok[2] of the tracker at 1. The miter models the
-# tracker's reserved count, and each proof must fail on a copy that admits a
-# line on alloc_ok alone, as the ingress did before the slot count was added.
+# Mutant 109 of the mutation check holds alloc_ok[2] of the tracker at 1 and
+# changes nothing that the read ingress hands to the lane. The ingress admits
+# a line only when its slot is certain, so alloc_ok of the compressed-read
+# buffer is high in every cycle in which the ingress acts on it. The miter
+# models the tracker's reserved count, and the proof must fail on a copy that
+# admits a line on alloc_ok alone, as the ingress did before the slot count
+# was added.
 INGRESS_PROOF_DIR = build/ingress-mutant-proof
-INGRESS_RUNS = shift0:rtl:PASS shift1:rtl:PASS alloc_ok:rtl:PASS \
-	shift0:old_admission:FAIL shift1:old_admission:FAIL alloc_ok:old_admission:FAIL
+INGRESS_RUNS = alloc_ok:rtl:PASS alloc_ok:old_admission:FAIL
 ingress_rename = -e 's/^module lce_ingress (/module lce_ingress_mutant (/'
-ingress_shift = -e "s/^        stage_data\[k\] <= stage_data\[(k + 1) % STAGE\];/        if (k != $$index) stage_data[k] <= stage_data[(k + 1) % STAGE];/"
 ingress_old_admission = sed -e 's/^  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok & slot_free;/  assign line_allowed = ~hold \& cfg_valid \& buffer_alloc_ok;/' \
 	rtl/lce_ingress.sv
 
@@ -129,23 +125,18 @@ ingress-mutant-proof: rtl/lce_ingress.sv tests/formal/ingress_miter.sv tests/for
 		else $(ingress_old_admission) > $$folder/lce_ingress.sv; changed=1; fi; \
 		test "$$(diff rtl/lce_ingress.sv $$folder/lce_ingress.sv | grep -c '^>')" = $$changed || \
 			{ echo "ingress-mutant-proof: the $$source copy of the ingress was not written"; exit 1; }; \
-		case $$mutant in \
-		shift*) index=$${mutant#shift}; \
-			sed $(ingress_rename) $(ingress_shift) $$folder/lce_ingress.sv > $$folder/lce_ingress_mutant.sv; changed=2 ;; \
-		*) sed $(ingress_rename) $$folder/lce_ingress.sv > $$folder/lce_ingress_mutant.sv; changed=1 ;; \
-		esac; \
+		sed $(ingress_rename) $$folder/lce_ingress.sv > $$folder/lce_ingress_mutant.sv; changed=1; \
 		test "$$(diff $$folder/lce_ingress.sv $$folder/lce_ingress_mutant.sv | grep -c '^>')" = $$changed || \
 			{ echo "ingress-mutant-proof: the $$mutant copy was not written"; exit 1; }; \
 	done
 
-# Prove each mutant on the RTL, and see each proof fail on the old admission
+# Prove the mutant on the RTL, and see the proof fail on the old admission
 	@failed=0; \
 	for run in $(INGRESS_RUNS); do \
 		mutant=$${run%%:*}; rest=$${run#*:}; source=$${rest%%:*}; expected=$${rest#*:}; \
 		folder=$(INGRESS_PROOF_DIR)/$$mutant-$$source; \
-		case $$mutant in alloc_ok) task=alloc_ok ;; *) task=stage ;; esac; \
 		echo "ingress-mutant-proof: $$mutant on $$source, expecting $$expected"; \
-		(cd $$folder && sby -f ingress_mutant.sby $$task > ingress_mutant.log 2>&1); \
+		(cd $$folder && sby -f ingress_mutant.sby > ingress_mutant.log 2>&1); \
 		grep -E 'summary: +(Elapsed clock time|failed assertion)|DONE' $$folder/ingress_mutant.log | sed 's/^/  /'; \
 		if grep -q "DONE ($$expected, rc=" $$folder/ingress_mutant.log; then \
 			echo "ingress-mutant-proof: $$mutant on $$source ended $$expected, as it should"; \
@@ -154,5 +145,5 @@ ingress-mutant-proof: rtl/lce_ingress.sv tests/formal/ingress_miter.sv tests/for
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \
-	echo "ingress-mutant-proof: $$((6 - failed)) passed, $$failed failed"; \
+	echo "ingress-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

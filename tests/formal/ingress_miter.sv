@@ -1,7 +1,5 @@
 // Read ingress against a mutant copy
-module ingress_miter #(
-  parameter bit ALLOC_OK_STUCK = 1'b0
-) (
+module ingress_miter (
   input  logic         clk,
   input  logic         rst,
   input  logic         hold,
@@ -61,7 +59,7 @@ module ingress_miter #(
     end
 
     // Hold the mutant side's alloc_ok high
-    assign alloc_ok[side] = alloc_ok_register | (ALLOC_OK_STUCK && side == 1);
+    assign alloc_ok[side] = alloc_ok_register | (side == 1);
   end
 
   // Start in reset
