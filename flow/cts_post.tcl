@@ -24,7 +24,7 @@ proc open_tree_nets {port} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master]} {
                 set flip $inverted
-            } elseif {[string match INV* $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 set flip [expr {!$inverted}]
             } else {
                 continue
