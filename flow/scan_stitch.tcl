@@ -175,8 +175,11 @@ proc settle_end {order} {
 }
 
 # Stitch scan_in through SI and QN to scan_out
+# A segment of 40 SE pins loads its buffer with about 40 fF and 15 to 20 fF
+# of wire, which took a BUFx4f to 0.32 ns of slew at SS, the limit, so the
+# segments get a BUFx6f. The buffers are kept from repair below
 set scan_enable [port_net scan_en]
-set segment_master BUFx4f_ASAP7_75t_R
+set segment_master BUFx6f_ASAP7_75t_R
 set trunk_master BUFx12f_ASAP7_75t_R
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
