@@ -19,7 +19,7 @@ value.
    * - 1
      - With every port registered, ``mw_ready`` and ``hr_ready`` reach only their own flop, so a beat leaves only every second cycle (8 cycles a line).
      - high
-     - An outbound stream's ready also drives the hold enable of its own output flops. Inbound streams keep a registered ready and a two-beat input stage.
+     - An outbound stream's ready also drives the hold enable of its own output flops. Inbound streams keep a registered ready, and an ingress admits a line only when its buffer slot is certain, so the beat still in flight when ready falls is written from the ingress's head register like any other.
      - ``workload`` and ``raw`` (cycles per line), ``backpressure``
    * - 2
      - A parser window of one line, or of two beats, loses about three cycles at every line change, and group 1 can span bits 126 to 261.
@@ -289,3 +289,48 @@ made.
        release 1.4 is a new layout, whose digests run ``r22-release-1.4`` gives.
      - the start stage of release 1.3 and ``make spare-start-fails``, which sees it reject a DEF with one cell moved by
        a site, at release 1.3's commit (``r21-release-1.3``); the start stage of each later fix
+
+Ingress without stage entries (release 1.5)
+-------------------------------------------
+
+The change of release 1.5, which leaves each ingress with its input register and one head register, was reviewed once,
+against the requirements and the plan, working beat by beat through ready falling on a beat in flight, lines of one to
+four beats back to back, a buffer filling to 32 lines, the last free slot, a BIST start and each reset alone with an
+access in the first cycle after it, and recomputing the read latency, the line rate and the utilization. No fault was
+found in those. The plan was fixed as below.
+
+.. list-table:: Ingress findings
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The section on later metal-only fixes held every fix to release 1.4's digests and base layers. Release 1.5 is
+       laid out anew, so the first fix's start stage would stop, and a fix drawn on release 1.4's base would keep the
+       596 flip-flops that release 1.5 removes.
+     - medium
+     - Release 1.5's layout is the base of later metal-only fixes. Its run record gives the digests of its final DEF
+       and GDS and its spare counts, and the plan's section names that record.
+     - ``r23-release-1.5``; the start stage of each later fix
+   * - I2
+     - The plan gave no figure for the lines that a direction takes with its output stalled, and by its rules a
+       direction holds 64: with every line raw and four beats long, both buffers fill and a 65th line has no place.
+     - medium
+     - No change to the design. An egress frees a line's slot once it has read the line's last beat, and its output
+       register and three-beat stage take a whole line, so the 65th line waits there. A copy of the bench's fill with
+       its first round made all raw, run outside the bench, held 65 lines in each direction. The plan's section "Line
+       buffers" now gives the figure and the place, and the interface says "behind its output port".
+     - ``backpressure`` (``mixed_fill``, exactly 65 lines held in each direction in rounds 0 to 6)
+   * - I3
+     - "The one taken in this cycle" could be read as the port's next transfer. That count takes the port twice and
+       leaves out the input register: with 31 slots reserved and a one-beat line in the input register, ready would
+       rise and the next line would be written into a slot still in use.
+     - low
+     - The section "Line buffers" names the three places of a first beat without a slot: the head register, the input
+       register and the port's transfer at the edge that ends the cycle.
+     - ``backpressure`` (``last_slot_write``, ``last_slot_read``) and the RTL assertion that a first beat never waits at
+       the head

@@ -73,11 +73,11 @@ Backpressure
 ~~~~~~~~~~~~
 
 Every port may be stalled at any cycle. A low ``hr_ready`` or ``mw_ready`` holds the offered beat, and the lane's
-buffers fill behind it. Each direction holds up to 32 lines in each of its two buffers and at least one more between
-them, so with its output stalled it takes at least 65 lines before its ready stays low. The lane takes the first beat of
-a new line on ``hw_`` or ``mr_`` only when its direction's input buffer still has a slot for it after the slots of every
-line already started, so ready stays low at a line boundary while that buffer is full. Inside a line ready can be low
-for at most one cycle in a row, and a started line never waits for space, BIST or the far side.
+buffers fill behind it. Each direction holds up to 32 lines in each of its two buffers and at least one more behind its
+output port, so with its output stalled it takes at least 65 lines before its ready stays low. The lane takes the first
+beat of a new line on ``hw_`` or ``mr_`` only when its direction's input buffer still has a slot for it after the slots
+of every line already started, so ready stays low at a line boundary while that buffer is full. Inside a line ready can
+be low for at most one cycle in a row, and a started line never waits for space, BIST or the far side.
 
 Register ring
 -------------

@@ -110,12 +110,12 @@ Units
    ====================  ===========================================================================  ==============
    Unit                  Function                                                                     Rate
    ====================  ===========================================================================  ==============
-   ``u_wr_ingress``      ``hw_`` port, two-beat input stage, writes the uncompressed-write buffer     1 beat/cycle
+   ``u_wr_ingress``      ``hw_`` port and head register, writes the uncompressed-write buffer         1 beat/cycle
    ``u_cmp_match``       four words a cycle against the dictionary and earlier words of the group     1 group/cycle
    ``u_cmp_size``        line length, raw decision, four-group line delay                             1 group/cycle
    ``u_packer``          merges four codes a cycle into beats, pads the line, or passes raw beats     1 beat/cycle
    ``u_wr_egress``       ``mw_`` port from the packed-write buffer                                    1 beat/cycle
-   ``u_rd_ingress``      ``mr_`` port, two-beat input stage, writes the compressed-read buffer        1 beat/cycle
+   ``u_rd_ingress``      ``mr_`` port and head register, writes the compressed-read buffer            1 beat/cycle
    ``u_dcp_parse``       three-beat window and two-beat prefetch, four code positions a cycle         4 codes/cycle
    ``u_dcp_rebuild``     decodes fields, rebuilds four words a cycle with the dictionary              1 beat/cycle
    ``u_rd_egress``       ``hr_`` port from the rebuilt-read buffer                                    1 beat/cycle
@@ -144,14 +144,23 @@ cycle.
 
 The tracker keeps, for each buffer, a write pointer, a read pointer, a count of reserved slots and the descriptor of
 every line (tag and beats, and a poison bit for each beat in the rebuilt-read buffer). The matcher and the parser
-reserve a slot of their output buffer before they write a line's first beat. An ingress reserves its slot only when the
-line's first beat reaches the head of its input stage, so it admits a new line only when the tracker's registered count
-of reserved slots, the lines that hold no slot yet and the new line fit in the 32 slots. The lines without a slot are
-the first beats in the input stage, the one taken in this cycle and one that the port may take in this cycle, since
-ready is registered and the port's valid is seen a cycle later. A started line therefore never waits for space. Near a
-full buffer a line can see ready low for one cycle after its first beat, because it was admitted before that beat was
-seen. A consumer may read a beat in the cycle after it was written, so lines pass through the compressed-read and
-rebuilt-read buffers without waiting for their last beat.
+reserve a slot of their output buffer before they write a line's first beat.
+
+An ingress samples its port into an input register every cycle. A beat that was taken moves to a head register at the
+next edge and is written into the buffer from there in the following cycle, so the head writes in every cycle in which
+it holds a beat. The line's slot is reserved as its first beat is written. An ingress therefore admits a new line only
+when the tracker's registered count of reserved slots, the lines that hold no slot yet and the new line fit in the 32
+slots. Because ready is registered and the port's valid is seen a cycle later, up to three first beats can hold no slot
+yet: one in the head register, one in the input register that was taken at the edge that began the cycle, and one that
+the port can transfer at the edge that ends it. A started line therefore never waits for space, and the beat still in
+flight when ready falls always has its slot, so no stage behind the head register is needed. Near a full buffer a line
+can see ready low for one cycle after its first beat, because it was admitted before that beat was seen. A consumer may
+read a beat in the cycle after it was written, so lines pass through the compressed-read and rebuilt-read buffers
+without waiting for their last beat.
+
+An egress frees a line's slot once it has read the line's last beat. Its output register and three-beat stage can take
+a whole line, so with its output stalled a direction holds 32 lines in each of its two buffers and at least one more
+in its egress, and its input takes at least 65 lines before ready stays low.
 
 At full rate every buffer port is busy, so no line may be read twice. For this reason the write direction decides raw
 or packed before the first packed beat is written. ``lce_cmp_size`` holds the line's four groups (512 bits of words and
@@ -335,7 +344,7 @@ contention. The first group of codes may need the first two beats, so beat 1 joi
    Edge    Event
    ======  ==================================================================
    1       first ``mr_`` beat accepted into the input register
-   2       beat 0 at the head of the input stage
+   2       beat 0 in the ingress's head register
    3       compressed-read buffer write of beat 0
    4       compressed-read buffer read of beat 0
    5       beat 0 in the window, compressed-read buffer read of beat 1
@@ -750,3 +759,13 @@ Changes after freeze
        now synthesizes to 49,337 cells (6,858.6 um\ :sup:`2`), 48.8% of the floorplan that the freeze table sizes. From
        this release the flow lays out the RTL with the line counters in its sources, in the same outline, pins, grid
        and macro placement.
+   * - 1.5
+     - Ingress
+     - Each ingress keeps its input register and one head register, which writes the buffer in every cycle in which
+       it holds a beat (section "Line buffers"). The two stage entries behind the head, the count of their space and
+       the head's wait for a free slot are removed.
+     - Since release 1.4 a line is admitted only when its slot is certain, so the stage entries never held a beat and
+       the space count was always true: 596 flip-flops served no function. The ports, the line rate, the read latency
+       and the buffer depths are unchanged. The lane now synthesizes to 47,043 cells (6,472.0 um\ :sup:`2`), 46.7% of
+       the floorplan that the freeze table sizes, and is laid out anew in the same outline, pins, grid and macro
+       placement.
