@@ -8,7 +8,7 @@ timing at each corner in the functional and the scan shift mode. What the lane d
 
 You build the views from a checkout with ``make views``, which first builds the layout if it is out of date. The
 block's outline, pins, grid and macro placement have stayed the same since release 1.1, and its LEF pins are those of
-every release since. The layout holds 1,039 spare cells in 53 clusters for later metal-only fixes ("Cattolica-LCE lane
+every release since. The layout holds 1,044 spare cells in 53 clusters for later metal-only fixes ("Cattolica-LCE lane
 plan", section "Spare cells for metal-only fixes (release 1.3)"). They are in the GDS and in the netlist view, named
 ``spare_<cluster>_<function><n>``, every input tied to their cluster's tie cells and every output unconnected; nothing
 outside the block connects to them, and the views' timing is unchanged by them.
@@ -223,8 +223,8 @@ plan", section "Speed grade DDR5-7200").
 
 In scan shift both clocks must come from one source at 10 ns, in phase at the pins of the block. The shift constraints
 time them together, because chain 7 passes from ``mclk`` registers to ``rclk`` registers through a lockup latch. The
-hold margins between the two clocks depend on their phase at the pins (+17.6 ps at FF from ``u_regs.req`` into its
-synchronizer in run ``r12-closure-signoff``). Any delay of ``rclk`` behind ``mclk`` at the pins comes off that
+hold margins between the two clocks depend on their phase at the pins (+7.0 ps at FF from ``u_regs.req`` into its
+synchronizer in run ``r23-release-1.5``). Any delay of ``rclk`` behind ``mclk`` at the pins comes off that
 margin.
 
 Resets

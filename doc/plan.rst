@@ -635,10 +635,10 @@ register's origin to the mean of the cluster's cell origins (finding P1). The in
 10 by 5 over the core (19.55 by 19.33 um) wherever the grid point is on a row and outside every macro and halo, one in
 the port band above each macro pair, halfway between the halo's top and the core's, and one at mid-height in each pair's
 channel. It then adds a point at the register farthest from every point, while one is over 22 um away, since the placed
-cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.4 that gives 53
-clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 17 hold the
-SLVT cells. There are 1,039 spare cells, 127.4 um\ :sup:`2`, 0.67% of the core's area and 1.9% of the placed cells; 85
-of them, 9.9 um\ :sup:`2`, are SLVT.
+cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.5 that gives 53
+clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 18 hold the
+SLVT cells. There are 1,044 spare cells, 128.0 um\ :sup:`2`, 0.68% of the core's area and 2.0% of the placed cells; 90
+of them, 10.5 um\ :sup:`2`, are SLVT.
 
 Connections
 ~~~~~~~~~~~
@@ -670,7 +670,7 @@ Both sign-off configurations' ``[frozen]`` tables start from the flow's final DE
 
 The spare check (``make spare-check``, in ``make signoff``) measures what the sign-off command does not: the spare
 count by function, threshold voltage and cluster against the mix, the largest distance from a register to its nearest
-cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.4) does not
+cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.5) does not
 name, that each input is tied to its own cluster's tie cell of the mix's value, that each output is unconnected, and
 that its tie nets reach no port, clock net, chain or cell of the function (finding P4). It is seen to fail on a copy of
 the final DEF with one spare's input left floating, and on one with the clusters within 30 um of a register taken out.
@@ -683,8 +683,8 @@ What a later metal-only fix must show
 
 A fix is metal-only only if it shows all of the following, and its run record gives each:
 
-* Its start stage stops unless the rebuilt release 1.4 final DEF and GDS have the SHA-256 digests in release 1.4's run
-  record (``r22-release-1.4``), so that the metal is drawn on the released base layers; it is seen to fail once on a
+* Its start stage stops unless the rebuilt release 1.5 final DEF and GDS have the SHA-256 digests in release 1.5's run
+  record (``r23-release-1.5``), so that the metal is drawn on the released base layers; it is seen to fail once on a
   changed DEF.
 * Timing at both grades and in both modes, with the spares' real positions and the wires to and from their clusters:
   both sign-offs pass.
@@ -695,7 +695,7 @@ A fix is metal-only only if it shows all of the following, and its run record gi
   ``rclk`` segment, after the lockup latch), and the scan shift simulation runs again.
 * Every spare that it uses is added to ``eco/spares_used.txt``, so that the spare check and the chain checks judge it
   as a cell of the function.
-* Its ``[frozen]`` table keeps ``base_layers`` against release 1.4's final DEF.
+* Its ``[frozen]`` table keeps ``base_layers`` against release 1.5's final DEF.
 
 Changes after freeze
 --------------------

@@ -274,3 +274,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +9.5 (FF)
      - 0
      - 0
+   * - ``r23-release-1.5``
+     - ``9731f53``
+     - ingress without stage entries, new layout with the spares placed again, sign-off at both grades, PASS,
+       release 1.5 from a fresh clone
+     - 53,324 (placed)
+     - 7,780
+     - 53.6%
+     - +44.9 (900 MHz), +183.9 (800 MHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
