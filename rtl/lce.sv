@@ -96,7 +96,6 @@ module lce #(
   logic         rd_egress_idle;
 
   // Uncompressed-write buffer
-  logic         uwb_alloc_ok;
   logic [5:0]   uwb_reserved;
   logic         uwb_alloc;
   logic         uwb_wr_en;
@@ -141,7 +140,6 @@ module lce #(
   logic         pwb_empty;
 
   // Compressed-read buffer
-  logic         crb_alloc_ok;
   logic [5:0]   crb_reserved;
   logic         crb_alloc;
   logic         crb_wr_en;
@@ -247,7 +245,6 @@ module lce #(
     .in_data(hw_data),
     .in_tag(hw_tag),
     .in_beats(hw_beats),
-    .buffer_alloc_ok(uwb_alloc_ok),
     .buffer_reserved(uwb_reserved),
     .buffer_alloc(uwb_alloc),
     .buffer_wr_en(uwb_wr_en),
@@ -356,7 +353,6 @@ module lce #(
     .in_data(mr_data),
     .in_tag(mr_tag),
     .in_beats(mr_beats),
-    .buffer_alloc_ok(crb_alloc_ok),
     .buffer_reserved(crb_reserved),
     .buffer_alloc(crb_alloc),
     .buffer_wr_en(crb_wr_en),
@@ -429,7 +425,6 @@ module lce #(
   lce_tracker u_tracker (
     .clk(mclk),
     .rst(mrst),
-    .uwb_alloc_ok(uwb_alloc_ok),
     .uwb_reserved(uwb_reserved),
     .uwb_alloc(uwb_alloc),
     .uwb_wr_en(uwb_wr_en),
@@ -466,7 +461,6 @@ module lce #(
     .pwb_rd_en(pwb_rd_en),
     .pwb_raddr(pwb_raddr),
     .pwb_empty(pwb_empty),
-    .crb_alloc_ok(crb_alloc_ok),
     .crb_reserved(crb_reserved),
     .crb_alloc(crb_alloc),
     .crb_wr_en(crb_wr_en),

@@ -11,7 +11,6 @@ module lce_ingress (
   input  logic [15:0]  in_tag,
   input  logic [1:0]   in_beats,
 
-  input  logic         buffer_alloc_ok,
   input  logic [5:0]   buffer_reserved,
   output logic         buffer_alloc,
   output logic         buffer_wr_en,
@@ -121,7 +120,7 @@ module lce_ingress (
   assign slot_free = 6'(buffer_reserved) + 6'(unreserved) < 6'd32;
 
   // Decide ready for the cycle after next
-  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok & slot_free;
+  assign line_allowed = ~hold & cfg_valid & slot_free;
   assign continuing = (remaining_next >= 2'd2) | ((remaining_next == 2'd1) & ~in_ready);
 
   always_ff @(posedge clk) begin
@@ -138,7 +137,7 @@ module lce_ingress (
   // The head writes in every cycle in which it holds a beat, so a first beat there must find its slot free.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(head_valid && head_first && !buffer_alloc_ok));
+      assert (!(head_valid && head_first && buffer_reserved >= 6'd32));
     end
   end
 

@@ -5,7 +5,6 @@ module lce_tracker (
   input  logic         rst,
 
   // Uncompressed-write buffer
-  output logic         uwb_alloc_ok,
   output logic [5:0]   uwb_reserved,
   input  logic         uwb_alloc,
   input  logic         uwb_wr_en,
@@ -46,7 +45,6 @@ module lce_tracker (
   output logic         pwb_empty,
 
   // Compressed-read buffer
-  output logic         crb_alloc_ok,
   output logic [5:0]   crb_reserved,
   input  logic         crb_alloc,
   input  logic         crb_wr_en,
@@ -88,6 +86,7 @@ module lce_tracker (
 );
 
   localparam int BUFFERS = 4;
+  localparam int PACKED = 1;
   localparam int REBUILT = 3;
 
   // Producer and consumer signals by buffer
@@ -98,8 +97,8 @@ module lce_tracker (
   logic [15:0]        wr_tag [BUFFERS];
   logic [1:0]         wr_beats [BUFFERS];
   logic [BUFFERS-1:0] rd_en;
-  logic [BUFFERS-1:0] alloc_ok;
   logic [5:0]         reserved_count [BUFFERS];
+  logic [5:0]         reserved_after [BUFFERS];
   logic [BUFFERS-1:0] empty;
   logic [BUFFERS-1:0] rd_ok;
   logic [BUFFERS-1:0] rd_line_ok;
@@ -127,7 +126,6 @@ module lce_tracker (
   assign wr_beats[2] = crb_wr_beats;
 
   // Spread the buffer outputs
-  assign {rrb_alloc_ok, crb_alloc_ok, pwb_alloc_ok, uwb_alloc_ok} = alloc_ok;
   assign uwb_reserved = reserved_count[0];
   assign crb_reserved = reserved_count[2];
   assign {rrb_empty, crb_empty, pwb_empty, uwb_empty} = empty;
@@ -228,7 +226,6 @@ module lce_tracker (
         complete <= '0;
         tag_head <= '0;
         last_head <= 1'b0;
-        alloc_ok[buffer] <= 1'b0;
         empty[buffer] <= 1'b1;
         rd_ok[buffer] <= 1'b0;
         rd_line_ok[buffer] <= 1'b0;
@@ -241,7 +238,6 @@ module lce_tracker (
         complete <= complete_next;
         tag_head <= tag_next;
         last_head <= rbeat_next == beats_next;
-        alloc_ok[buffer] <= reserved_next < 6'd32;
         empty[buffer] <= reserved_next == 6'd0;
         rd_ok[buffer] <= line_ok_next || beat_ok_next;
         rd_line_ok[buffer] <= line_ok_next;
@@ -250,6 +246,7 @@ module lce_tracker (
 
     // Drive the buffer and consumer
     assign reserved_count[buffer] = reserved;
+    assign reserved_after[buffer] = reserved_next;
     assign waddr[buffer] = {wslot, wbeat};
     assign raddr[buffer] = {rslot, rbeat};
     assign rd_beat[buffer] = rbeat;
@@ -321,6 +318,17 @@ module lce_tracker (
       assign rd_poison = poison_out;
     end
 
+  end
+
+  // Tell the matcher and the parser when a slot is free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pwb_alloc_ok <= 1'b0;
+      rrb_alloc_ok <= 1'b0;
+    end else begin
+      pwb_alloc_ok <= reserved_after[PACKED] < 6'd32;
+      rrb_alloc_ok <= reserved_after[REBUILT] < 6'd32;
+    end
   end
 
 endmodule

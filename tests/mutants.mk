@@ -50,7 +50,7 @@ mutant-proof:
 
 # Proof of the restart wait's surviving mutant
 
-# Proof that control mutant 111 of the mutation check, bit 1 of
+# Proof that control mutant 110 of the mutation check, bit 1 of
 # u_regs.restart_count inverted at the register's output, changes no
 # output: the count then runs through each group of four in another order
 # but reaches 39 at the same edge. The registers as written are compared
@@ -93,57 +93,4 @@ restart-mutant-proof: rtl/lce_regs.sv rtl/lce_sync.sv tests/formal/restart_miter
 		fi; \
 	done; \
 	echo "restart-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# Proof of the read ingress's surviving mutant
-
-# Mutant 109 of the mutation check holds alloc_ok[2] of the tracker at 1 and
-# changes nothing that the read ingress hands to the lane. The ingress admits
-# a line only when its slot is certain, so alloc_ok of the compressed-read
-# buffer is high in every cycle in which the ingress acts on it. The miter
-# models the tracker's reserved count, and the proof must fail on a copy that
-# admits a line on alloc_ok alone, as the ingress did before the slot count
-# was added.
-INGRESS_PROOF_DIR = build/ingress-mutant-proof
-INGRESS_RUNS = alloc_ok:rtl:PASS alloc_ok:old_admission:FAIL
-ingress_rename = -e 's/^module lce_ingress (/module lce_ingress_mutant (/'
-ingress_old_admission = sed -e 's/^  assign line_allowed = ~hold & cfg_valid & buffer_alloc_ok & slot_free;/  assign line_allowed = ~hold \& cfg_valid \& buffer_alloc_ok;/' \
-	rtl/lce_ingress.sv
-
-.PHONY: ingress-mutant-proof
-ingress-mutant-proof: rtl/lce_ingress.sv tests/formal/ingress_miter.sv tests/formal/ingress_mutant.sby
-	@command -v sby >/dev/null || { echo "ingress-mutant-proof: sby not found"; exit 1; }
-	@rm -rf $(INGRESS_PROOF_DIR)
-
-# Write the ingress and its mutant copy for each run, and confirm the changed lines
-	@for run in $(INGRESS_RUNS); do \
-		mutant=$${run%%:*}; rest=$${run#*:}; source=$${rest%%:*}; folder=$(INGRESS_PROOF_DIR)/$$mutant-$$source; \
-		mkdir -p $$folder/formal; \
-		cp tests/formal/ingress_miter.sv $$folder/formal/; \
-		cp tests/formal/ingress_mutant.sby $$folder/; \
-		if [ $$source = rtl ]; then cp rtl/lce_ingress.sv $$folder/; changed=0; \
-		else $(ingress_old_admission) > $$folder/lce_ingress.sv; changed=1; fi; \
-		test "$$(diff rtl/lce_ingress.sv $$folder/lce_ingress.sv | grep -c '^>')" = $$changed || \
-			{ echo "ingress-mutant-proof: the $$source copy of the ingress was not written"; exit 1; }; \
-		sed $(ingress_rename) $$folder/lce_ingress.sv > $$folder/lce_ingress_mutant.sv; changed=1; \
-		test "$$(diff $$folder/lce_ingress.sv $$folder/lce_ingress_mutant.sv | grep -c '^>')" = $$changed || \
-			{ echo "ingress-mutant-proof: the $$mutant copy was not written"; exit 1; }; \
-	done
-
-# Prove the mutant on the RTL, and see the proof fail on the old admission
-	@failed=0; \
-	for run in $(INGRESS_RUNS); do \
-		mutant=$${run%%:*}; rest=$${run#*:}; source=$${rest%%:*}; expected=$${rest#*:}; \
-		folder=$(INGRESS_PROOF_DIR)/$$mutant-$$source; \
-		echo "ingress-mutant-proof: $$mutant on $$source, expecting $$expected"; \
-		(cd $$folder && sby -f ingress_mutant.sby > ingress_mutant.log 2>&1); \
-		grep -E 'summary: +(Elapsed clock time|failed assertion)|DONE' $$folder/ingress_mutant.log | sed 's/^/  /'; \
-		if grep -q "DONE ($$expected, rc=" $$folder/ingress_mutant.log; then \
-			echo "ingress-mutant-proof: $$mutant on $$source ended $$expected, as it should"; \
-		else \
-			echo "ingress-mutant-proof: $$mutant on $$source did not end $$expected, see $$folder/ingress_mutant.log"; \
-			failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	echo "ingress-mutant-proof: $$((2 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

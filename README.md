@@ -191,7 +191,7 @@ Yices. Every result is built under `build/` from the committed files.
 | `make snapshot-fails` | the snapshot assertion failing on a copy without the restart wait |
 | `make early`, `make early-900` | `signoff run --early` on the placed design at each grade |
 | `make picture` | `doc/layout.png` |
-| `make mutant-proof`, `make restart-mutant-proof`, `make ingress-mutant-proof` | the proofs that surviving mutants change nothing, outside CI, with sby |
+| `make mutant-proof`, `make restart-mutant-proof` | the proofs that the two surviving mutants change nothing, outside CI, with sby |
 
 The lane plan (the specification), the interface specification, the integration notes and the design review are in
 `doc/`, and the run table and the records of the runs in `runs/`.
