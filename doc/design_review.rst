@@ -251,9 +251,9 @@ made.
      - medium
      - Clusters are placed for coverage within 25 um: a grid of about 20 um over the open area, one cluster in the port
        band above each macro pair and one at mid-height in each pair's channel, and more wherever a register is beyond
-       the bound. Releases 1.3 to 1.5 have 53 clusters: 42 grid points, 8 for the macro pairs and 3 added for coverage.
+       the bound. Releases 1.3 to 1.6 have 53 clusters: 42 grid points, 8 for the macro pairs and 3 added for coverage.
      - the spare check's distance figure on the final layout, and its failing case with the clusters round one
-       register taken out (``make spare-check``, ``r21-release-1.3``, ``r22-release-1.4``, ``r23-release-1.5``)
+       register taken out (``make spare-check``, ``r21-release-1.3`` to ``r24-release-1.6``)
    * - P2
      - A fix that uses a spare flip-flop as a register would leave it off every chain, against full scan in eight
        chains; plain spare flip-flops can't be stitched later.
@@ -277,17 +277,17 @@ made.
      - The spare script holds every spare to tied inputs and an unconnected output, so it fails on the first fix that
        uses one.
      - low
-     - It reads a committed list of used spares (``eco/spares_used.txt``, empty in releases 1.3 to 1.5) and judges only the
+     - It reads a committed list of used spares (``eco/spares_used.txt``, empty in releases 1.3 to 1.6) and judges only the
        others; a spare on the list counts as a cell and a register of the function.
-     - the spare check on releases 1.3 to 1.5 (``r21-release-1.3``, ``r22-release-1.4``, ``r23-release-1.5``) and on
-       each later fix
+     - the spare check on releases 1.3 to 1.6 (``r21-release-1.3`` to ``r24-release-1.6``) and on each later fix
    * - P5
      - Nothing ties a later metal-only fix to the base layers that were handed off: a rebuild with a changed tool could
        place release 1.3 differently and the fix's frozen check would still pass against it.
      - medium
      - Each release's run record commits the SHA-256 of its final DEF and GDS, and every later fix's start stage stops
        unless the rebuild matches. Release 1.3's own start checked the value that run ``r20-release-1.2.1`` gives;
-       releases 1.4 and 1.5 are new layouts, whose digests runs ``r22-release-1.4`` and ``r23-release-1.5`` give.
+       releases 1.4, 1.5 and 1.6 are new layouts, whose digests runs ``r22-release-1.4``, ``r23-release-1.5`` and
+       ``r24-release-1.6`` give.
      - the start stage of release 1.3 and ``make spare-start-fails``, which sees it reject a DEF with one cell moved by
        a site, at release 1.3's commit (``r21-release-1.3``); the start stage of each later fix
 

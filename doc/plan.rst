@@ -259,8 +259,12 @@ stream's own output flip-flops, because a beat must be able to leave every cycle
 also enable the line counters' beat counts.
 
 The macro has only a typical Liberty view. It is timed with a 10% derate at every corner, so figures that rest on it are
-estimates. Its clock-to-output is 218 ps and its setup and hold are 50 ps. The macros are clocked about 40 ps ahead of
-the registers that drive them, which meets their hold without delay chains.
+estimates. Its clock-to-output is 218 ps and its setup and hold are 50 ps. The clock tree stage gives each macro a clock
+buffer on a net of the ``mclk`` tree within 20 um of its clock pins, the latest net that leads the registers driving the
+macro by at least 35 ps, or the earliest net if none leads that far. The aim is a lead of about 40 ps, which meets the
+macro's hold without delay chains. In the layout as built the macros lead by 28 to 57 ps at SS (``u_pwb`` least,
+``u_rrb`` most), and the flow's hold repair adds delay on the paths into a macro whose lead is too small for its hold at
+FF.
 
 Speed grade DDR5-7200
 ~~~~~~~~~~~~~~~~~~~~~
@@ -635,10 +639,10 @@ register's origin to the mean of the cluster's cell origins (finding P1). The in
 10 by 5 over the core (19.55 by 19.33 um) wherever the grid point is on a row and outside every macro and halo, one in
 the port band above each macro pair, halfway between the halo's top and the core's, and one at mid-height in each pair's
 channel. It then adds a point at the register farthest from every point, while one is over 22 um away, since the placed
-cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.5 that gives 53
-clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 18 hold the
-SLVT cells. There are 1,044 spare cells, 128.0 um\ :sup:`2`, 0.68% of the core's area and 2.0% of the placed cells; 90
-of them, 10.5 um\ :sup:`2`, are SLVT.
+cells move a cluster's centre, and leaves out a point that is nearest to no register. In release 1.6 that gives 53
+clusters: 42 grid points (8 fell in macros or halos), 8 for the macro pairs and 3 for coverage, of which 19 hold the
+SLVT cells. There are 1,049 spare cells, 128.5 um\ :sup:`2`, 0.68% of the core's area and 2.0% of the placed cells; 95
+of them, 11.1 um\ :sup:`2`, are SLVT.
 
 Connections
 ~~~~~~~~~~~
@@ -670,7 +674,7 @@ Both sign-off configurations' ``[frozen]`` tables start from the flow's final DE
 
 The spare check (``make spare-check``, in ``make signoff``) measures what the sign-off command does not: the spare
 count by function, threshold voltage and cluster against the mix, the largest distance from a register to its nearest
-cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.5) does not
+cluster, and, for every spare that the list of used spares (``eco/spares_used.txt``, empty in release 1.6) does not
 name, that each input is tied to its own cluster's tie cell of the mix's value, that each output is unconnected, and
 that its tie nets reach no port, clock net, chain or cell of the function (finding P4). It is seen to fail on a copy of
 the final DEF with one spare's input left floating, and on one with the clusters within 30 um of a register taken out.
@@ -683,8 +687,8 @@ What a later metal-only fix must show
 
 A fix is metal-only only if it shows all of the following, and its run record gives each:
 
-* Its start stage stops unless the rebuilt release 1.5 final DEF and GDS have the SHA-256 digests in release 1.5's run
-  record (``r23-release-1.5``), so that the metal is drawn on the released base layers; it is seen to fail once on a
+* Its start stage stops unless the rebuilt release 1.6 final DEF and GDS have the SHA-256 digests in release 1.6's run
+  record (``r24-release-1.6``), so that the metal is drawn on the released base layers; it is seen to fail once on a
   changed DEF.
 * Timing at both grades and in both modes, with the spares' real positions and the wires to and from their clusters:
   both sign-offs pass.
@@ -695,7 +699,7 @@ A fix is metal-only only if it shows all of the following, and its run record gi
   ``rclk`` segment, after the lockup latch), and the scan shift simulation runs again.
 * Every spare that it uses is added to ``eco/spares_used.txt``, so that the spare check and the chain checks judge it
   as a cell of the function.
-* Its ``[frozen]`` table keeps ``base_layers`` against release 1.5's final DEF.
+* Its ``[frozen]`` table keeps ``base_layers`` against release 1.6's final DEF.
 
 Changes after freeze
 --------------------
@@ -769,3 +773,12 @@ Changes after freeze
        and the buffer depths are unchanged. The lane now synthesizes to 47,043 cells (6,472.0 um\ :sup:`2`), 46.7% of
        the floorplan that the freeze table sizes, and is laid out anew in the same outline, pins, grid and macro
        placement.
+   * - 1.6
+     - Ingress, tracker
+     - An ingress admits a new line on its slot count alone. The tracker keeps its registered flag of a free slot only
+       for the packed-write and rebuilt-read buffers, whose matcher and parser wait for it.
+     - The flag of the uncompressed-write and compressed-read buffers is registered with the reserved count and equals
+       that count below 32, which the slot count implies, so it never changed a ready: two flip-flops and their gates
+       served no function. The ports are unchanged. The lane now synthesizes to 46,861 cells (6,450.2 um\ :sup:`2`),
+       46.6% of the floorplan that the freeze table sizes, and is laid out anew in the same outline, pins, grid and
+       macro placement.
