@@ -223,8 +223,8 @@ plan", section "Speed grade DDR5-7200").
 
 In scan shift both clocks must come from one source at 10 ns, in phase at the pins of the block. The shift constraints
 time them together, because chain 7 passes from ``mclk`` registers to ``rclk`` registers through a lockup latch. The
-hold margins between the two clocks depend on their phase at the pins (+7.0 ps at FF from ``u_regs.req`` into its
-synchronizer in run ``r23-release-1.5``). Any delay of ``rclk`` behind ``mclk`` at the pins comes off that
+hold margins between the two clocks depend on their phase at the pins (+11.4 ps at FF from ``u_regs.ack`` into its
+synchronizer in run ``r24-release-1.6``). Any delay of ``rclk`` behind ``mclk`` at the pins comes off that
 margin.
 
 Resets

@@ -286,3 +286,15 @@ the synthesis script of the tool layer (see the tools README), which is the one 
      - +7.0 (FF)
      - 0
      - 0
+   * - ``r24-release-1.6``
+     - ``2ff5c7a``
+     - admission on the slot count alone, new layout with the spares placed again, sign-off at both grades, PASS,
+       release 1.6 from a fresh clone
+     - 53,182 (placed)
+     - 7,772
+     - 53.6%
+     - +18.0 (900 MHz), +157.0 (800 MHz)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0

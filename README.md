@@ -6,79 +6,70 @@ compressed read lines on their way back to the host, at one line every four cycl
 built in ASAP7 as one flat block of about 50,000 standard cells and eight 128x64 1R1W register-file macros, with a
 power grid fed from flip-chip bumps. One layout serves two speed grades of the controller: mclk at 800 MHz (DDR5-6400)
 and at 900 MHz (DDR5-7200), in the same outline, bumps, pin order and macro placement. Two read-only ring registers
-count raw and poisoned lines, and 1,044 spare cells in 53 clusters let a fix found later be made in metal and vias
-alone. Release 1.5 is commit `9731f53`, signed off at both grades in run `r23-release-1.5`.
+count raw and poisoned lines, and 1,049 spare cells in 53 clusters let a fix found later be made in metal and vias
+alone. Release 1.6 is commit `2ff5c7a`, signed off at both grades in run `r24-release-1.6`.
 
-![Lane with its spare cells, run r23-release-1.5](doc/layout.png)
+![Lane with its spare cells, run r24-release-1.6](doc/layout.png)
 
-*Layout of release 1.5, drawn by `make picture` from the final DEF of release run `r23-release-1.5`, without fill and
+*Layout of release 1.6, drawn by `make picture` from the final DEF of release run `r24-release-1.6`, without fill and
 signal wires: the four macro pairs under their buses on the north edge, the eight bump landings as groups of M9
 straps, the ring, scan, clock and reset pins on the south edge, and each of the 53 spare clusters marked by a dark box
 1.5 um round its cells.*
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 removes from each ingress the two stage entries behind its head register, with the count of their space
-and the head's wait for a free slot. Since release 1.4 a line on `hw_` or `mr_` is admitted only when its buffer slot
-is certain, so those entries never held a beat: 596 flip-flops served no function. Each ingress now keeps its input
-register and one head register, which writes the buffer in every cycle in which it holds a beat ("Cattolica-LCE lane
-plan", section "Line buffers"). What is seen at the ports does not change: one line every four cycles in each
-direction, the read latency of 10 cycles, ready low for at most one cycle in a row inside a line, at least 65 lines
-taken in each direction with its output stalled, and 32 lines in each buffer. The testbench is unchanged and passes at
-both grades, and at 800 MHz its runs print the same lines as on release 1.4's RTL. The two ingress units went from
-1,762 and 1,805 cells to 624 each after synthesis, and from 598 to 300 flip-flops each. The change was reviewed
-against the requirements and the plan ("Cattolica-LCE design review", section "Ingress without stage entries (release
-1.5)").
+Release 1.6 is a layout of the whole RTL with the spares placed into it, in the outline, pins, grid, bumps and macro
+placement of every release before it; the abstract's PIN blocks keep release 1.3's digest (`make lef-pins`). Each
+ingress admits a new line when the tracker's count of reserved slots, the lines that hold no slot yet and the new line
+fit in the 32 slots of its buffer ("Cattolica-LCE lane plan", section "Line buffers"). What is seen at the ports is
+as in release 1.5, and the testbench is unchanged. Later metal-only fixes are drawn on release 1.6's base layers. The
+run record `r24-release-1.6` gives the change, its synthesis figures and the digests of the final DEF and GDS.
 
-The change needs new base layers, so release 1.5 is a new layout of the whole RTL with the spares placed again, in
-the same outline, pins, grid, bumps and macro placement; the abstract's PIN blocks keep release 1.3's digest (`make
-lef-pins`). The new placement showed two faults of the flow, which are fixed: the macro clock stage did not follow
-the tree's clock inverters, and a scan enable segment buffer was too weak for its 40 pins (run record
-`r23-release-1.5`). Later metal-only fixes are drawn on release 1.5's base layers. The ECO build of releases 1.2 and
-1.2.1, into whose layout release 1.3 placed its spares (`eco/eco.mk`, its patches in `eco/`, `flow/eco_*.tcl`,
-`scripts/eco_patch.py` and the register comparison), stays in the tree outside the build and the test command, and
-runs at release 1.3's commit: `git checkout 0fef95c` and `make signoff`.
+The ECO build of releases 1.2 and 1.2.1, into whose layout release 1.3 placed its spares (`eco/eco.mk`, its patches in
+`eco/`, `flow/eco_*.tcl`, `scripts/eco_patch.py` and the register comparison), stays in the tree outside the build and
+the test command, and runs at release 1.3's commit: `git checkout 0fef95c` and `make signoff`.
 
-## Sign-off of release 1.5
+## Sign-off of release 1.6
 
-`make signoff` on a fresh clone of commit `9731f53` (run `r23-release-1.5`) built the layout and its spares, and ran
+`make signoff` on a fresh clone of commit `2ff5c7a` (run `r24-release-1.6`) built the layout and its spares, and ran
 the sign-off command on the GDS twice, with `signoff/lce.toml` at 800 MHz and with `signoff/lce_900.toml` at 900 MHz,
 each with a `[frozen]` table against the layout before the spares. Both verdicts are **SIGNOFF PASS**: 29 checks
 passed at each grade, with antenna, rebuilt, levels, faults and record not applicable (the run wrote the record's
-figures into `runs/signoff.csv`), and `signoff/pending` has no row. The frozen check found 1,044 cells added, none
-removed, resized or moved, and 241 nets rerouted. The rtl check proved 9,355 of 9,355 registers' next states, 9,354
+figures into `runs/signoff.csv`), and `signoff/pending` has no row. The frozen check found 1,049 cells added, none
+removed, resized or moved, and 227 nets rerouted. The rtl check proved 9,353 of 9,353 registers' next states, 9,352
 registers' clocks and resets and 1,168 macro inputs equal to the RTL at each grade. Every figure below comes from that
 run and that commit. The project's own checks all passed in the same run: the snapshot assertion failing without the
 restart wait, the spare check with its three failing cases, the four-state reset check, the scan shift through all
 eight chains and its failing case on an open chain, the floorplan and chain check on the spare layout, the SLVT share
-(6.7%), the utilization at freeze (48.01%), all 26 views with their checks, the abstract's 650 pins against release
-1.3's, and the IR reports and bump currents of both grades. The test command (`.ci/run` with an empty `HOME`) then
-passed on the same clone, 14 steps in 16.5 minutes.
+(6.2%), the utilization at freeze (48.01%), all 26 views with their checks, the abstract's 650 pins against release
+1.3's, and the IR reports and bump currents of both grades.
 
 What the verdicts leave unchecked or sample, and what is open:
 
+- Setup at SS is met with +18.0 ps at 900 MHz. The path runs from the matcher's code type into the sizer's count of
+  packed beats (`u_cmp_match.grp_type[1]` to `u_cmp_size.pk_beats[1]`), and the capture register's clock arrives 43 ps
+  before the launch register's in the flow's final report.
+- Hold at FF is +9.8 ps in both modes, on a scan link inside the matcher (`u_cmp_match.decide_stored_upper2[3][4]`
+  into the scan input of `decide_stored_upper3[0][4]`). The thinnest crossing in scan shift is `u_regs.ack` into its
+  synchronizer, +11.4 ps. Both are met, but thin.
+- The macros are clocked 28 to 57 ps ahead of the registers that drive them at SS, where the clock tree stage aims at
+  about 40 ps; the flow's hold repair covers those that lead by less, and sign-off's hold passes.
 - The utilization at RTL freeze is checked with the frozen netlist's sums (48.01%). The RTL as it is now synthesizes
-  to 47,043 cells (6,472.0 um2), 46.72% of the same floorplan, below the 47.5 to 48.5% that the check holds the
-  freeze to, because of release 1.2's counters and this release's removal.
-- Three mutants survive the mutation check, each proved to change no output that the lane uses: the packer's
-  first-beat flag at `line_beat` 3 (`make mutant-proof`), bit 1 of `u_regs.restart_count` inverted (`make
-  restart-mutant-proof`) and `alloc_ok` of the compressed-read buffer held at 1 (`make ingress-mutant-proof`). Each
-  proof compares the unit as written with the mutant over any inputs and fails on a broken copy. The ingress proof
-  models the tracker's reserved count, because the real tracker left it undecided after 10 minutes, and takes from the
-  tracker, unproved, that a read never ends while no slot is reserved. No bench run can tell these mutants apart.
-- The macros are clocked 20 to 73 ps ahead of the registers that drive them at SS, where the plan aims at about 40 ps;
-  the flow's hold repair covers those that lead by less, and sign-off's hold passes.
-- Hold at FF is +8.2 ps in the functional mode (`ring_in[6]` into the ring node) and +7.0 ps in scan shift
-  (`u_regs.req` into its synchronizer). Both are met, but thin.
+  to 46,861 cells (6,450.2 um2), 46.61% of the same floorplan, below the 47.5 to 48.5% that the check holds the
+  freeze to, because of release 1.2's counters and the removals of releases 1.5 and 1.6.
+- Two mutants survive the mutation check, each proved to change no output that the lane uses: the packer's first-beat
+  flag at `line_beat` 3 (survivor 26, `make mutant-proof`) and bit 1 of `u_regs.restart_count` inverted (survivor
+  110, `make restart-mutant-proof`). Each proof compares the unit as written with the mutant over any inputs and fails
+  on a broken copy. No bench run can tell these mutants apart.
 - The spares are unused, so no check has timed them; the plan's list of what a later metal-only fix must show is
   untried until a fix is made.
 - The bench's fill tests expect exactly 65 lines held in each direction after raw-line leads; the interface gives at
   least 65.
-- DRC runs the deck on 40 of the die's 200 windows in each run. 48,195 markers lie in rules that stock blocks break
+- DRC runs the deck on 40 of the die's 200 windows in each run. 48,788 markers lie in rules that stock blocks break
   too, and are not judged.
 - The macros' power and layout are the specification's 3 mW at 800 MHz (3.375 mW at 900 MHz) and their LEF, so power
   and IR drop are estimates, and LVS takes the macros as their LEF pins.
-- The rtl check counts 9,355 registers for next states and 9,354 for clocks and resets; the one more is likely the
+- The rtl check counts 9,353 registers for next states and 9,352 for clocks and resets; the one more is likely the
   lockup latch `scan_lockup_7`, which was not shown. It compares with `scan_en` at 0 and leaves the eight `scan_out`
   outputs out; the chains are checked by the scan shift simulation.
 - An `rrst_n` pulse of one or two `rclk` cycles, shorter than the integration notes allow, can leave the copy loop
@@ -93,45 +84,45 @@ What the verdicts leave unchecked or sample, and what is open:
 
 | Target | Specification | 800 MHz grade | 900 MHz grade | Run |
 |---|---|---|---|---|
-| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +183.9 ps at SS, TNS 0 everywhere | WNS +44.9 ps at SS, TNS 0 everywhere | `r23-release-1.5` |
-| Hold, routed | no negative slack in either mode at any corner | +8.2 ps at FF functional, +7.0 ps in shift | the same | `r23-release-1.5` |
-| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r23-release-1.5` |
-| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r23-release-1.5` |
-| Read latency without contention | 12 cycles at most | 10 | 10 | `r23-release-1.5` |
-| Ready inside a started line | a started line always completes ("Backpressure") | low for 1 cycle in a row at most, in every bench run | the same | `r23-release-1.5` |
-| Standard cells | about 50,000 (ceiling 100,000) | 47,043 synthesized, 53,324 placed with scan, tree, repair and 1,044 spares | the same layout | `r23-release-1.5` |
-| Spare cells | a cluster within 25 um of every register; no placed cell moved, resized or removed | 1,044 in 53 clusters, farthest register 21.3 um; 1,044 cells added, 0 removed, 0 resized, 0 moved, 241 nets rerouted | the same layout | `r23-release-1.5` |
-| SLVT share | 25% of cells at most | 6.7% | the same layout | `r23-release-1.5` |
-| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.01% at freeze, 53.6% routed | the same layout | `r23-release-1.5` |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.74%, VSS 1.32% at 46.2 mW | VDD 1.96%, VSS 1.48% at 51.9 mW | `r23-release-1.5` |
-| Scan | eight chains | eight, 1,169 to 1,170 flip-flops, each shifts in the final netlist; the 106 unused spare flip-flops on none | the same layout | `r23-release-1.5` |
-| Signal layers, routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 opens and shorts | the same layout | `r23-release-1.5` |
-| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r23-release-1.5` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 18 of 20, the three others proved harmless | the same | `r23-release-1.5` |
-| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r23-release-1.5` |
-| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r23-release-1.5` |
-| Equivalence to the RTL | every register proved | rtl check: 9,355 of 9,355 registers, 1,168 of 1,168 macro inputs | the same | `r23-release-1.5` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | SIGNOFF PASS, 29 checks passed, none open | `r23-release-1.5` |
+| Setup, routed, sign-off's timing | no negative slack in either mode at any corner | WNS +157.0 ps at SS, TNS 0 everywhere | WNS +18.0 ps at SS, TNS 0 everywhere | `r24-release-1.6` |
+| Hold, routed | no negative slack in either mode at any corner | +9.8 ps at FF in both modes | the same | `r24-release-1.6` |
+| Write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r24-release-1.6` |
+| Raw-line write and read throughput | 4.0 cycles a line | 4.0 and 4.0 | 4.0 and 4.0 | `r24-release-1.6` |
+| Read latency without contention | 12 cycles at most | 10 | 10 | `r24-release-1.6` |
+| Ready inside a started line | a started line always completes ("Backpressure") | low for 1 cycle in a row at most, in every bench run | the same | `r24-release-1.6` |
+| Standard cells | about 50,000 (ceiling 100,000) | 46,861 synthesized, 53,182 placed with scan, tree, repair and 1,049 spares | the same layout | `r24-release-1.6` |
+| Spare cells | a cluster within 25 um of every register; no placed cell moved, resized or removed | 1,049 in 53 clusters, farthest register 21.4 um; 1,049 cells added, 0 removed, 0 resized, 0 moved, 227 nets rerouted | the same layout | `r24-release-1.6` |
+| SLVT share | 25% of cells at most | 6.2% | the same layout | `r24-release-1.6` |
+| Outline and utilization | twice as wide as tall, 19,500 to 19,531 um2, 48% at RTL freeze | 197.64 x 98.82 um (19,530.8 um2), 48.01% at freeze, 53.6% routed | the same layout | `r24-release-1.6` |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at the workload's power) | VDD 1.67%, VSS 1.30% at 46.3 mW | VDD 1.87%, VSS 1.46% at 52.0 mW | `r24-release-1.6` |
+| Scan | eight chains | eight of 1,169 flip-flops each, each shifts in the final netlist; the 106 unused spare flip-flops on none | the same layout | `r24-release-1.6` |
+| Signal layers, routing | M1 to M7, no violation | M2 to M7, 0 router violations, 0 opens and shorts | the same layout | `r24-release-1.6` |
+| DRC and LVS | no marker beyond a stock block's | 0 markers in judged rules, LVS clean | the same layout | `r24-release-1.6` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; 29 of 30 and 19 of 20, the two others proved harmless | the same | `r24-release-1.6` |
+| March C- over all eight macros from the ring | passes in the final netlist | passes, with and without stuck-at faults | passes | `r24-release-1.6` |
+| Four-state reset check | no unknown output after reset | 3 runs pass | the same netlist | `r24-release-1.6` |
+| Equivalence to the RTL | every register proved | rtl check: 9,353 of 9,353 registers, 1,168 of 1,168 macro inputs | the same | `r24-release-1.6` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | SIGNOFF PASS, 29 checks passed, none open | `r24-release-1.6` |
 
 | Mode | Corner | WNS at 800 MHz (ps) | WNS at 900 MHz (ps) | TNS (ps) | Hold (ps) |
 |---|---|---|---|---|---|
-| functional | SS, 0.63 V, 100 C | +183.9 | +44.9 | 0 | +17.4 |
-| functional | TT | +312.2 | +173.2 | 0 | +15.2 |
-| functional | FF, 0.77 V, 0 C | +381.0 | +242.0 | 0 | +8.2 |
-| scan shift | SS | +4,818.2 | +4,818.2 | 0 | +17.4 |
-| scan shift | TT | +4,870.1 | +4,870.1 | 0 | +15.2 |
-| scan shift | FF | +4,895.9 | +4,895.9 | 0 | +7.0 |
+| functional | SS, 0.63 V, 100 C | +157.0 | +18.0 | 0 | +30.7 |
+| functional | TT | +307.3 | +168.3 | 0 | +20.5 |
+| functional | FF, 0.77 V, 0 C | +374.7 | +235.7 | 0 | +9.8 |
+| scan shift | SS | +4,654.7 | +4,654.7 | 0 | +30.7 |
+| scan shift | TT | +4,762.2 | +4,762.2 | 0 | +20.5 |
+| scan shift | FF | +4,819.8 | +4,819.8 | 0 | +9.8 |
 
 | Layout figure | 800 MHz grade | 900 MHz grade |
 |---|---|---|
-| Cell area | 7,780.2 um2 of standard cells (128.0 of them spares), 2,247.2 um2 of macros | the same |
+| Cell area | 7,772.2 um2 of standard cells (128.5 of them spares), 2,247.2 um2 of macros | the same |
 | Router violations | 0 | the same |
-| Power on the sustained workload | 46.21 mW (macros 24.64, clock 4.16, leakage 0.043 at TT) | 51.89 mW (macros 27.71, clock 4.67, leakage 0.043 at TT) |
-| IR drop | VDD 1.74% (12.2 mV), VSS 1.32% | VDD 1.96% (13.7 mV), VSS 1.48% |
-| Bump currents | 12.9 to 21.9 mA a bump, 66.0 mA on each net | 14.5 to 24.6 mA a bump, 74.1 mA on each net |
-| Clock skew | 25.3 ps | 25.3 ps |
+| Power on the sustained workload | 46.27 mW (macros 24.61, clock 4.19, leakage 0.041 at TT) | 51.96 mW (macros 27.69, clock 4.70, leakage 0.041 at TT) |
+| IR drop | VDD 1.67% (11.7 mV), VSS 1.30% | VDD 1.87% (13.1 mV), VSS 1.46% |
+| Bump currents | 12.8 to 22.0 mA a bump, 66.1 mA on each net | 14.4 to 24.7 mA a bump, 74.2 mA on each net |
+| Clock skew | 21.7 ps | 21.7 ps |
 
-The record of run `r23-release-1.5` compares its figures with release 1.4's and gives the digests of release 1.5's
+The record of run `r24-release-1.6` compares its figures with release 1.5's and gives the digests of release 1.6's
 final DEF and GDS, which a later fix's start stage checks.
 
 ## Earlier releases
@@ -147,6 +138,7 @@ Each release builds from its own commit with `make signoff`, and its run record 
 | 1.2.1 | `bcbbc5b` | `r20-release-1.2.1` | the matcher's rows declared descending, so that the rtl check proves every register |
 | 1.3 | `0fef95c` | `r21-release-1.3` | 1,034 spare cells placed into release 1.2.1's routed layout |
 | 1.4 | `f075c7c` | `r22-release-1.4` | admission of a line only when its buffer slot is certain, new layout with the spares placed again |
+| 1.5 | `9731f53` | `r23-release-1.5` | ingress without the stage entries behind its head register, new layout with the spares placed again |
 
 ## Hand-off views
 
